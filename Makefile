@@ -1,0 +1,12 @@
+export TMPDIR := /tmp
+
+.PHONY: all model
+
+all:
+
+include flow/common.mk
+include flow/detector.mk
+include flow/top.mk
+
+model:
+	$(MAKE) -C formal

@@ -1,0 +1,349 @@
+Specification
+=============
+
+Ischia-SDL finds fluorescent spots in each 256x256 tile of an in situ sequencing imager and links each spot to the spots found at the same place in earlier rounds.
+It is built in IHP SG13G2 as one top level, ``sdl_top``, which holds four copies of the hardened detector partition ``sdl_detector`` (``u_detector0`` to ``u_detector3``, one for each dye channel) and the linker with its four SRAMs.
+What is seen at the ports and registers is given in the interface document. This document gives the structure behind it.
+
+Units
+-----
+
+Every module is in a file of its own name under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``sdl_detector``
+     - partition
+     - Partition top: port registers, units below, scan ports.
+   * - ``sdl_pixel_input``
+     - partition
+     - Beat counters, tile start, stream checks, ``det_busy``.
+   * - ``sdl_raw_line_buffer``
+     - partition
+     - Four previous lines in two 512x64 banks, five-sample columns out.
+   * - ``sdl_vertical_filter``
+     - partition
+     - One 5-tap vertical pass (three multipliers), shift and saturation.
+   * - ``sdl_horizontal_filter``
+     - partition
+     - One 5-tap horizontal pass over taps three beats apart (three multipliers).
+   * - ``sdl_filter_sum``
+     - partition
+     - Sum of both filters, negation, output shift and saturation.
+   * - ``sdl_filtered_line_buffer``
+     - partition
+     - Two previous filtered lines in two 512x32 banks.
+   * - ``sdl_nms``
+     - partition
+     - 3x3x3 window, local maximum, edge exclusion and threshold.
+   * - ``sdl_candidate_fifo``
+     - partition
+     - 32-entry candidate queue and the ``cand_`` link.
+   * - ``sdl_detector_config``
+     - partition
+     - Configuration registers written over ``cfg_``.
+   * - ``sdl_linker``
+     - top
+     - Linker top.
+   * - ``sdl_link_arbiter``
+     - top
+     - Round-robin choice among the four candidate links.
+   * - ``sdl_link_hash``
+     - top
+     - Offset, bounds, score reduction, own cell and block origin.
+   * - ``sdl_link_hazard``
+     - top
+     - Conflict check against in-flight blocks and the bank reservation.
+   * - ``sdl_link_banks``
+     - top
+     - Four 512x64 banks, capture registers at the pins, address and write selection.
+   * - ``sdl_link_compare``
+     - top
+     - One distance compare unit (four are placed).
+   * - ``sdl_link_select``
+     - top
+     - Nearest select, update and insert word.
+   * - ``sdl_link_dma``
+     - top
+     - Clear, load and drain sequencing.
+   * - ``sdl_apb_regs``
+     - top
+     - APB slave, registers, start request, status capture.
+   * - ``sdl_tile_sequencer``
+     - top
+     - Start handshake, shadow registers, detector configuration writes, tile phases, counters.
+   * - ``sdl_reset_control``
+     - top
+     - Reset synchronizers, reset pipeline to the detectors, clock gate enables.
+   * - ``sdl_stream_pipe``
+     - top
+     - One register stage of a pixel stream along the linker strip.
+   * - ``sdl_link_slice``
+     - top
+     - Valid/ready register slice for candidate links and DMA streams.
+   * - ``sdl_sram_512x64``, ``sdl_sram_512x32``
+     - both
+     - SRAM wrappers. ``A_DLY`` is tied to 1, BIST inputs to 0 and bit masks high, since every write is a whole word. Writes are blocked in scan mode.
+   * - ``sdl_clock_gate``
+     - top
+     - Clock gate wrapper around ``sg13g2_slgcp_1`` with test enable.
+   * - ``sdl_sync``, ``sdl_reset_sync``
+     - both
+     - Two-stage synchronizer and reset synchronizer wrappers.
+
+Detector
+--------
+
+The detector takes one beat a cycle at most, and every stage advances with the beat that enters it.
+A pause in the stream stops no stage. A stage whose function needs neighbouring beats (the horizontal taps, the non-maximum window and the line buffer write-back) shifts only when a beat enters, so the result for a beat does not depend on the gaps around it.
+
+Raw line buffer
+~~~~~~~~~~~~~~~
+
+A word of a raw bank holds the four older samples of one column and plane, newest in bits 15:0.
+Column ``x`` and plane ``p`` live in bank ``x mod 2`` at address ``3*(x div 2) + p``, so each bank has 384 words in use.
+Each beat reads its own word. The word, shifted by one sample with the beat's sample inserted, is written back when the third following beat is accepted.
+That beat is the same plane of the next column, which always uses the other bank, also across the end of a line (column 255 is odd, column 0 even).
+So in any cycle one bank is read and the other written, and a pause in the stream cannot make a write-back meet a read in one bank.
+The write-backs of the last three beats of a tile are never made, which is harmless because the first four lines of a tile never reach a candidate.
+
+Filters
+~~~~~~~
+
+Each of the two filters has a vertical pass on the five samples of a column and a horizontal pass on five vertical results whose beats lie three apart.
+The kernels are symmetric, so each pass adds the sample pairs first and uses three multipliers of a 17-bit operand by a 10-bit signed coefficient.
+The vertical result is shifted by ``VSHIFT`` and saturated to 16 bits before the horizontal pass, so both passes use multipliers of the same size (twelve in all).
+A beat of line ``y`` gives the vertical result of line ``y-2``, and that beat's horizontal result is for column ``x-2``.
+The filtered sample ``R`` of ``(x-2, y-2, p)`` therefore leaves the filters in step with beat ``(x, y, p)``.
+
+Filtered line buffer and non-maximum suppression
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word of a filtered bank holds the two older filtered samples of one column and plane, with the same banking and the same write-back on the third following sample as the raw buffer.
+Each filtered sample, with the two read for its column and plane, gives a column of three lines.
+The window holds three columns of three planes and three lines (27 samples), shifted once a filtered sample enters.
+The sample at the window's centre column is decided when plane 2 of the next column enters, so every neighbour that exists is in the window.
+The comparison is strict against earlier neighbours and not strict against later ones, the edge exclusion leaves out every position whose window reaches past the filtered range, and the threshold follows.
+At most one candidate is found for each beat.
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+The queue holds 32 candidates and drives ``cand_`` from a register.
+It is sized for the worst load that the interface allows, two spots in every cell of one cell row arriving within one line of skew.
+Those 128 candidates reach the linker within 768 cycles, and with every one held for a conflict the linker clears one every eight cycles, so up to 32 wait, 16 of them in one channel in the case where two channels carry them all.
+32 entries cover that with a factor of two for uneven timing inside the line.
+
+Detector port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Gated core clock of this detector.
+   * - ``det_rst_n``
+     - in
+     - Synchronous reset, active low, from the top's reset pipeline.
+   * - ``pix_tvalid``, ``pix_tdata[15:0]``, ``pix_tuser``, ``pix_tlast``
+     - in
+     - Pixel beats, already limited to the pixel phase by the top.
+   * - ``cand_valid``, ``cand_ready``, ``cand_data[31:0]``
+     - out, in, out
+     - Candidate link. ``cand_data`` is ``{score[13:0], plane[1:0], y[7:0], x[7:0]}``.
+   * - ``cfg_we``, ``cfg_addr[3:0]``, ``cfg_wdata[15:0]``
+     - in
+     - Configuration write.
+   * - ``det_busy``
+     - out
+     - High from the tile's first beat until its stream is complete, its pipeline empty and its queue empty.
+   * - ``det_error[2:0]``
+     - out
+     - Sticky ``OVERFLOW``, ``FRAME`` and ``LAST`` errors of the current tile (bits 2 to 0), cleared by the tile's first beat.
+   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - Scan. ``scan_out`` is tied low in the RTL and driven by the inserted chains.
+
+Every input is captured in a register near the port and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Register
+   * - 0 to 11
+     - Coefficients in the order of the ``COEFi`` registers, bits 9:0.
+   * - 12
+     - Threshold, bits 13:0.
+   * - 13
+     - ``VSHIFT`` in bits 3:0, ``OSHIFT`` in bits 7:4.
+   * - 14, 15
+     - None. Writes are ignored.
+
+Linker
+------
+
+Front end
+~~~~~~~~~
+
+The arbiter takes one candidate from the four links by round robin: after a grant to link ``k`` the order is ``k+1, k+2, k+3, k``.
+In the next stage the hash unit adds the round's offset, drops a candidate that falls outside the tile, reduces the score, and finds the own cell and the block origin.
+The result waits in the pending register, where the hazard unit decides in one cycle whether it may enter the port register.
+
+Bucket loop
+~~~~~~~~~~~
+
+With ``N = 4`` distance compare units a candidate takes eight cycles from the port register to its write.
+The cycles are numbered from the one in which the candidate is in the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - Bank access at the end of the cycle
+   * - 1
+     - Port register. Slot 0 addresses of the four block cells are driven to the four banks.
+     - read slot 0, all banks
+   * - 2
+     - Slot 0 words leave the banks and are captured in registers at the SRAM pins.
+     -
+   * - 3
+     - Slot 1 addresses are driven. Slot 0 words move to the linker core.
+     - read slot 1, all banks
+   * - 4
+     - Slot 0 compare in the four units. Slot 1 words are captured at the pins.
+     -
+   * - 5
+     - Slot 1 words move to the linker core.
+     -
+   * - 6
+     - Slot 1 compare in the four units.
+     -
+   * - 7
+     - Nearest select, decision between update, insert and overflow, new word.
+     -
+   * - 8
+     - Write-back to the bank of the chosen cell. Counters.
+     - write, one bank
+
+A candidate in the pending register enters the port register in the next cycle only when both hold:
+
+* No candidate is in cycle 1, 2, 5 or 7. Two candidates that entered ``d`` cycles apart would meet on a bank for ``d`` of 2, 5 or 7 (the accesses are at 1, 3 and 8), and on the compare units for ``d`` of 2. A gap of 1 is left out too, so that the rate does not fall into a pattern slower than one in three.
+* No candidate in cycles 1 to 7 has a block that shares a cell with this one, that is block origins within one cell of each other in both ``x`` and ``y``. A candidate in cycle 8 writes at the end of this cycle, before the new one's first read.
+
+The pipeline's stage valid bits are the reservation register. With no shared cells, candidates enter every three cycles, and at most three are in cycles 1 to 8, so the conflict check compares against at most three blocks.
+Slots 0 and 1 of one bank are read two cycles apart, and a candidate that entered three cycles later reads in the cycles between, so the capture registers shift every cycle and never hold two candidates' words at once.
+
+The accesses at 1, 3 and 8 fall in three different cycles modulo 3, which is why slot 0 is read from the port register itself. A write in cycle 7 would put the select, the new word and up to 1.6 mm of wire in one cycle.
+
+``N`` was 4 from the start, and 4 is the only value in the allowed range of 2 to 4 whose schedule fits eight cycles. With 3 or 2 units the slot 1 compare needs a second cycle, pushing the write to cycle 9 or 10.
+
+Clear, load and drain
+~~~~~~~~~~~~~~~~~~~~~
+
+These run only in their own tile phase, never with candidates in the pipeline.
+Clear writes zero to address ``a`` of all four banks in cycle ``a`` (512 cycles).
+Load writes beat ``i`` to the bank of cell ``i div 2`` at address ``{cy[4:1], cx[4:1], i mod 2}``, one bank a beat.
+Drain reads in the same order, one word a cycle, into an eight-entry queue ahead of the output slice. A read is issued only when the queue has room for it and for every read still in flight, so ``dma_drain_tready`` may fall at any beat.
+
+Tile sequencer and crossings
+----------------------------
+
+Only these signals cross between ``apb_pclk`` and ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Scheme
+   * - start request toggle
+     - APB
+     - two-stage synchronizer
+   * - ``apb_presetn``
+     - APB
+     - reset synchronizer in ``clk_core`` (asserted at once)
+   * - configuration registers
+     - APB
+     - qualified by the start synchronizer. They are copied into shadow registers when the core sees the request.
+   * - start acknowledge toggle
+     - core
+     - two-stage synchronizer
+   * - core busy
+     - core
+     - two-stage synchronizer
+   * - ``rst_core_n``
+     - core
+     - reset synchronizer in ``apb_pclk`` (asserted at once)
+   * - counts and errors
+     - core
+     - qualified by the busy synchronizer. They are taken over when busy falls.
+
+Start handshake
+~~~~~~~~~~~~~~~
+
+The APB side inverts its request toggle on an accepted ``START``.
+The core compares the synchronized request with its acknowledge toggle. When they differ it makes them equal. If it is idle and the APB side is not in reset, it also starts a tile.
+``BUSY`` is the request differing from the synchronized acknowledge, or the synchronized core busy.
+``DONE`` is set when the synchronized busy falls while the core reset is not seen.
+A ``START`` is accepted only while ``BUSY`` is 0 and the core is out of reset.
+
+On a start the core copies the configuration in one cycle and then waits three cycles. If the APB reset was asserted at any time from the start until the end of the wait, the start is discarded and the core returns to idle.
+The copy is safe because every configuration write is refused from the ``START`` write until ``BUSY`` falls.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the core is in reset its acknowledge toggle loads the synchronized request, and its busy flag is cleared, so after the reset the two toggles agree and nothing starts.
+While the APB side is in reset its request toggle loads the synchronized acknowledge, so the core sees no new request.
+While both are in reset the request toggle is forced to 0 instead, and the acknowledge follows it. Without this the two toggles would copy each other round a loop and could leave reset unequal, which would start a tile that nobody asked for.
+The core reset is seen on the APB side at once through its reset synchronizer, and for two ``apb_pclk`` cycles after it ends, so the fall of the synchronized busy that it causes never sets ``DONE``.
+
+Tile phases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Length
+     - Work
+   * - idle
+     -
+     - Clock gates off.
+   * - copy
+     - 4 cycles
+     - Shadow copy and APB reset check.
+   * - configure
+     - 14 cycles
+     - Configuration addresses 0 to 13 written to the four detectors at once.
+   * - clear or load
+     - 512 cycles or 2,048 beats
+     - Round 0 clears, rounds 1 to 5 load.
+   * - pixel
+     - 196,608 beats and the pipeline
+     - Pixel beats reach the detectors. Ends when every detector has seen its busy flag rise and fall and the linker pipeline is empty.
+   * - drain
+     - 2,048 beats
+     - Table out.
+
+Resets and clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` is synchronized in ``clk_core`` and asynchronously resets the top's own registers. It reaches each detector's ``det_rst_n`` through two more registers, so the detectors' reset is synchronous.
+The five root clock gates (one per detector and one for the linker) are enabled by registers that reset to 1. They stay on while the core reset is asserted and for 15 cycles after it is released, which covers the synchronizer, the pipeline and the detectors' port register. After that they are on only while the tile is busy.
+``scan_mode`` bypasses both reset synchronizers, enables every clock gate through its test input and blocks SRAM writes.
+
+Scan
+~~~~
+
+Each detector has four chains, all on ``clk_core``. At the top, chain ``k`` (0 to 3) runs through chain ``k`` of ``u_detector0`` to ``u_detector3`` in turn and then through a share of the top's own ``clk_core`` registers. Chain 4 holds the ``apb_pclk`` registers. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage.
