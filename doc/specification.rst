@@ -125,15 +125,15 @@ Filtered line buffer and non-maximum suppression
 
 A word of a filtered bank holds the two older filtered samples of one column and plane, with the same banking and the same write-back on the third following sample as the raw buffer.
 Each filtered sample, with the two read for its column and plane, gives a column of three lines.
-The window holds three columns of three planes and three lines (27 samples), shifted once a filtered sample enters.
-The sample at the window's centre column is decided when plane 2 of the next column enters, so every neighbour that exists is in the window.
+The window keeps the last five filtered columns of three lines in stream order, shifted once a filtered sample enters, with a flag for each that already includes the threshold.
+Plane 0 of a column is decided when plane 1 of the next column enters, and planes 1 and 2 when plane 2 of the next column enters, so every neighbour that exists is in the window at the decision.
+Planes 0 and 2 of one pixel are not neighbours and can both be maxima, and deciding them at different beats keeps the output to at most one candidate a beat.
 The comparison is strict against earlier neighbours and not strict against later ones, the edge exclusion leaves out every position whose window reaches past the filtered range, and the threshold follows.
-At most one candidate is found for each beat.
 
 Candidate queue
 ~~~~~~~~~~~~~~~
 
-The queue holds 32 candidates and drives ``cand_`` from a register.
+The queue holds 32 candidates, 31 in storage and one in the output register that drives ``cand_``. ``cand_ready`` is not registered at the port, so that a candidate is never taken twice.
 It is sized for the worst load that the interface allows, two spots in every cell of one cell row arriving within one line of skew.
 Those 128 candidates reach the linker within 768 cycles, and with every one held for a conflict the linker clears one every eight cycles, so up to 32 wait, 16 of them in one channel in the case where two channels carry them all.
 32 entries cover that with a factor of two for uneven timing inside the line.
@@ -172,7 +172,9 @@ Detector port
      - in, in, in, out
      - Scan. ``scan_out`` is tied low in the RTL and driven by the inserted chains.
 
-Every input is captured in a register near the port and every output comes from a register.
+Every input is captured in a register near the port and every output comes from a register, except ``cand_ready``, which drives only the queue's output register and read pointer.
+
+A channel that has finished its tile takes a new one only after a configuration write, which the sequencer makes before every pixel phase. A ``tuser`` beat after a finished tile with no configuration write in between is dropped and flagged ``FRAME``. A ``FRAME`` error from a beat dropped before the first ``tuser`` is carried past the first beat, so it is reported with the tile.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and again later from the plan and the requirements.
+Each row gives the failing case, its severity, the fix and the test or run that covers it.
+Bench runs are named by their plusargs (``test=...``) and flow runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At N = 4 a write-back in cycle 7 met a later candidate's read on a single-port bank, and slot 1 could not reach a select in cycle 6.
+     - high
+     - Eight-cycle schedule with reads in cycles 1 and 3 and the write in cycle 8, and an entry rule on the stage valid bits (specification, Bucket loop).
+     - Bucket pipeline model (model checking). Bench run ``test=rate`` with back-to-back non-conflicting candidates from all four links. Assertions in the linker RTL on bank accesses.
+   * - 2
+     - At N = 2 or 3 the loop took 9 or 10 cycles against a limit of 8.
+     - high
+     - N = 4, the only value in 2 to 4 whose schedule fits eight cycles.
+     - Bucket pipeline model. Linker assertion that every write-back follows its port register by exactly seven cycles.
+   * - 3
+     - A conflict check by cell let B at (19,12) read S at (21,12) before A at (24,12) wrote it, losing A's result.
+     - high
+     - Hold a candidate while its block shares a cell with the block of any candidate in cycles 1 to 7.
+     - Bucket pipeline model (fault variant with a check by cell fails). Bench directed case with this geometry.
+   * - 4
+     - With the clocks gated at the abort, the detectors never saw their synchronous reset and kept stale candidates.
+     - high
+     - Clock gates enabled by registers that reset to 1 and stay on for 15 cycles after the reset ends.
+     - Bench reset runs with a checked tile after a mid-tile core reset. Four-state simulation after reset.
+   * - 5
+     - A reset of one domain alone made the other see a toggle edge, starting a phantom tile or copying reset values.
+     - high
+     - Each toggle end loads the other end's synchronized level in its own reset, and the core starts only when idle.
+     - Tile protocol model. Bench reset runs at each toggle parity, with the next start checked.
+   * - 6
+     - A block at x = 254 reached cell 32, which aliased to cell 0.
+     - high
+     - Block cells outside 0 to 31 are empty and never written.
+     - Bench directed cases at x and y of 0, 3, 252 and 255 with offsets across the border.
+   * - 7
+     - With S at (41,40), B at (44,40) and A at (46,40) of one round, the table depends on arrival order.
+     - medium
+     - Either order is correct where an insert lies within the radius of another candidate of the same round. The interface lists the outcomes.
+     - Bench directed case in both orders, accepting exactly the two outcomes.
+   * - 8
+     - The rate of one candidate in three cycles holds only for candidates that share no cell.
+     - medium
+     - The rate is stated for non-conflicting candidates, and a held candidate waits at most the loop length.
+     - Bench ``test=rate`` (``FIGURE candidate_interval``) and a clustered load that still meets the tile budget.
+   * - 9
+     - At 15 um2 a cell the partition area was too small for SG13G2.
+     - high
+     - Partition sized from the first synthesis with scan flops at 52% utilization.
+     - First synthesis count and placed partition run (runs/).
+   * - 10
+     - Twelve 17x16 multipliers did not fit the filter estimate.
+     - medium
+     - 10-bit coefficients. The vertical result is saturated to 16 bits so both passes use 17x10 multipliers.
+     - First synthesis count of the filter units (runs/).
+   * - 11
+     - The north partitions' signals could not cross an unbroken SRAM row on TopMetal1.
+     - high
+     - A gap of about 330 um in the linker SRAM row at the die centre.
+     - Top global route with no overflow in the gap (runs/).
+   * - 12
+     - The clock root fell on the SRAM row.
+     - high
+     - Root and the five clock gates placed in the gap.
+     - Placed top, gate locations in the floorplan check.
+   * - 13
+     - SRAM inputs need up to 1.05 ns of hold at the slow corner.
+     - medium
+     - Delay cells counted in the estimates, bit masks tied high.
+     - Hold at both corners after routing, with the count of hold buffers (runs/).
+   * - 14
+     - A pause after plane 1 of column 0 made a write-back three cycles after its read meet the read of plane 2 in one bank.
+     - high
+     - Write back when the third following beat is accepted, which always uses the other bank.
+     - Bench run with random stream pauses, including this pause.
+   * - 15
+     - Random toggle levels in a joint reset circulated between the two ends and could start a tile.
+     - high
+     - While both domains are in reset the request toggle is forced to 0.
+     - Tile protocol model. Bench joint reset from random toggle levels.
+   * - 16
+     - With slot 1 read in cycle 2, the write in cycle 8 met the third candidate's read, giving two candidates in seven cycles.
+     - medium
+     - Slot 0 is read from the port register in cycle 1, slot 1 in cycle 3, the write in cycle 8, three different cycles modulo 3.
+     - Bucket pipeline model. Bench ``test=rate``.
+   * - 17
+     - Saturating the filter sum without scaling merged a bright spot and its neighbour into one value, giving none or several candidates.
+     - medium
+     - Programmable shifts after the vertical pass and the sum, and a stream-order tie rule that gives one candidate on a plateau.
+     - Bench directed plateau case.
+   * - 18
+     - An APB reset during the configuration copy left a tile running with mixed settings.
+     - medium
+     - The APB reset is synchronized into clk_core, and a start whose copy window saw it is discarded.
+     - Tile protocol model. Bench APB reset swept across the start handshake.
+   * - 19
+     - Streams skewed by one line with a clustered load overflowed an undersized candidate queue.
+     - medium
+     - Skew limited to one line in the interface, and a 32-entry queue derived from it.
+     - Bench clustered load with one line of skew and no dropped candidate.
