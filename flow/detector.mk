@@ -1,0 +1,74 @@
+DETECTOR := sdl_detector
+DETECTOR_BUILD := build/$(DETECTOR)
+DETECTOR_JSON := designs/$(DETECTOR).json
+DETECTOR_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DETECTOR_JSON))
+DETECTOR_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DETECTOR_JSON))
+DETECTOR_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+DETECTOR_SDC := constraints/$(DETECTOR).func.sdc constraints/$(DETECTOR).budgets.sdc
+DETECTOR_DIR := flow/detector
+DETECTOR_SETTINGS := $(DETECTOR_DIR)/settings.tcl
+DETECTOR_LIBS := $(call macro_libs,$(DETECTOR_MACROS),$(MACRO_CORNER_SLOW))
+
+DETECTOR_ENV = LEVEL=$(DETECTOR) BUILD=$(DETECTOR_BUILD) LEVEL_DIR=$(DETECTOR_DIR) \
+	RTL_FILES="$(DETECTOR_RTL)" PERIOD_NS=$(DETECTOR_PERIOD_NS) \
+	MACRO_LEFS="$(call macro_lefs,$(DETECTOR_MACROS))" \
+	MACRO_LIBS="$(DETECTOR_LIBS)" \
+	SDC_FILES="$(DETECTOR_SDC)"
+
+# every OpenROAD stage reads these
+DETECTOR_STAGE_INPUTS := $(call hashes,$(FLOW_COMMON) $(DETECTOR_SETTINGS) $(DETECTOR_SDC)) $(DETECTOR_LIBS)
+
+.PHONY: synth-detector gpl-detector place-detector early-detector check-floorplan-detector \
+	check-placed-detector check-floorplan-detector-bad clean-detector
+
+synth-detector: $(DETECTOR_BUILD)/synth.v
+gpl-detector: check-floorplan-detector
+place-detector: $(DETECTOR_BUILD)/reports/place.rpt check-placed-detector
+
+# stages
+$(DETECTOR_BUILD)/synth.v: $(call hashes,$(DETECTOR_RTL) $(DETECTOR_JSON) flow/synth.tcl flow/common.mk) $(DETECTOR_LIBS)
+	$(call run_yosys,$(DETECTOR_ENV),synth,$(DETECTOR_BUILD)/logs/synth.log)
+
+$(DETECTOR_BUILD)/scan.odb: $(call hashes,$(DETECTOR_BUILD)/synth.v flow/scan.tcl) $(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV),scan,$(DETECTOR_BUILD)/logs/scan.log)
+
+$(DETECTOR_BUILD)/floorplan.odb: $(call hashes,$(DETECTOR_BUILD)/scan.odb flow/floorplan.tcl \
+		$(DETECTOR_DIR)/floorplan.tcl $(DETECTOR_DIR)/macros.tcl $(DETECTOR_DIR)/pins.tcl) $(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV),floorplan,$(DETECTOR_BUILD)/logs/floorplan.log)
+
+$(DETECTOR_BUILD)/pdn.odb: $(call hashes,$(DETECTOR_BUILD)/floorplan.odb flow/pdn.tcl $(DETECTOR_DIR)/pdn.tcl) \
+		$(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV),pdn,$(DETECTOR_BUILD)/logs/pdn.log)
+
+$(DETECTOR_BUILD)/gpl.odb: $(call hashes,$(DETECTOR_BUILD)/pdn.odb flow/gpl.tcl) $(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV),gpl,$(DETECTOR_BUILD)/logs/gpl.log)
+
+$(DETECTOR_BUILD)/resize.odb: $(call hashes,$(DETECTOR_BUILD)/gpl.odb flow/resize.tcl) $(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV),resize,$(DETECTOR_BUILD)/logs/resize.log)
+
+$(DETECTOR_BUILD)/place.odb: $(call hashes,$(DETECTOR_BUILD)/resize.odb flow/dpl.tcl) $(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV),dpl,$(DETECTOR_BUILD)/logs/dpl.log)
+
+$(DETECTOR_BUILD)/reports/place.rpt: $(call hashes,$(DETECTOR_BUILD)/place.odb flow/report.tcl) $(DETECTOR_STAGE_INPUTS)
+	$(call run_openroad,$(DETECTOR_ENV) STAGE=place,report,$(DETECTOR_BUILD)/logs/report_place.log)
+
+# floorplan and scan targets
+DETECTOR_CHECK = env $(DETECTOR_ENV) openroad -python -no_splash -exit scripts/check_floorplan.py
+
+check-floorplan-detector: $(DETECTOR_BUILD)/gpl.odb
+	$(DETECTOR_CHECK) $<
+
+check-placed-detector: $(DETECTOR_BUILD)/place.odb
+	$(DETECTOR_CHECK) $< --legal
+
+# a deliberately wrong setting must fail the check on that item
+check-floorplan-detector-bad: $(DETECTOR_BUILD)/gpl.odb
+	$(DETECTOR_CHECK) $< --set top_signal_layer=TopMetal1 > $(DETECTOR_BUILD)/logs/check_bad.log; \
+		test $$? -eq 1 && grep -q "^FAIL setting top_signal_layer" $(DETECTOR_BUILD)/logs/check_bad.log
+
+# constraints and taps before routing
+early-detector: $(DETECTOR_BUILD)/place.odb
+	signoff run signoff/$(DETECTOR).toml -j $(THREADS) --early $< --out build/signoff/det_early
+
+clean-detector:
+	rm -rf $(DETECTOR_BUILD) $(HASH_DIR)/$(DETECTOR_BUILD)

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of a level's flow, with the database that it reached.
+Timing is at the slow corner with 5% derates and the SDC's uncertainty, and before the clock tree it uses ideal clocks and placement parasitics.
+Overflow is the total overflow of a global route of the run's database.
+DRC counts the detailed router's markers, so it stays empty until a level is routed.
+Area is the standard cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `det-01-grid-channels <det-01-grid-channels.rst>`_
+     - ``sdl_detector``
+     - power grid, failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `det-02-sram-load-unit <det-02-sram-load-unit.rst>`_
+     - ``sdl_detector``
+     - global placement, failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `det-03-grid-drop <det-03-grid-drop.rst>`_
+     - ``sdl_detector``
+     - detailed placement
+     - 1.241
+     - 0.000
+     - -0.233
+     - 0
+     -
+     - 517,519
+   * - `det-04-repair-margins <det-04-repair-margins.rst>`_
+     - ``sdl_detector``
+     - detailed placement
+     - 0.865
+     - 0.000
+     - -0.233
+     -
+     -
+     - 503,560
+   * - `det-05-placed <det-05-placed.rst>`_
+     - ``sdl_detector``
+     - detailed placement
+     - 1.241
+     - 0.000
+     - -0.233
+     - 0
+     -
+     - 517,519
