@@ -64,3 +64,12 @@ Area is the standard cell area.
      - 0
      -
      - 517,519
+   * - `top-01-placed-trial <top-01-placed-trial.rst>`_
+     - ``sdl_top``
+     - detailed placement, without the linker
+     - 0.297
+     - 0.000
+     - -0.056
+     - 0
+     -
+     - 103,902

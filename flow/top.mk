@@ -1,0 +1,92 @@
+TOP := sdl_top
+TOP_BUILD := build/$(TOP)
+TOP_JSON := design.json
+TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
+TOP_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_JSON))
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_SDC := constraints/$(TOP).func.sdc flow/top/test_inputs.tcl
+TOP_SETTINGS := flow/top/settings.tcl
+
+# partition views
+# Until the partition is routed its views come from its placed database. Set
+# PARTITION_DB to an earlier database of the partition to start sooner.
+PARTITION_DB ?= $(DETECTOR_BUILD)/place.odb
+PARTITION_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+PARTITION_VIEWS := $(TOP_BUILD)/views
+PARTITION_LEF := $(PARTITION_VIEWS)/sdl_detector.lef
+PARTITION_LIBS := $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/sdl_detector_$(corner).lib)
+
+TOP_ENV = LEVEL=$(TOP) BUILD=$(TOP_BUILD) LEVEL_DIR=flow/top PERIOD_NS=$(TOP_PERIOD_NS) \
+	MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
+	MACRO_LIBS="$(call macro_libs,$(TOP_MACROS),$(MACRO_CORNER_SLOW)) $(PARTITION_VIEWS)/sdl_detector_slow.lib" \
+	SDC_FILES="$(TOP_SDC)"
+
+# synthesis reads every memory that the RTL names, and the partition as RTL
+TOP_SYNTH_ENV = LEVEL=$(TOP) BUILD=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" PERIOD_NS=$(TOP_PERIOD_NS) \
+	MACRO_LIBS="$(call macro_libs,$(PARTITION_MACROS),$(MACRO_CORNER_SLOW))"
+
+TOP_KIT_LIBS := $(foreach corner,$(MACRO_CORNER_SLOW) $(MACRO_CORNER_TYP) $(MACRO_CORNER_FAST),\
+	$(call macro_libs,$(PARTITION_MACROS),$(corner)))
+
+view_env = PARTITION_DB=$(PARTITION_DB) VIEWS=$(PARTITION_VIEWS) PERIOD_NS=$(TOP_PERIOD_NS) CORNER=$(1) \
+	VIEW_LIBS="$(2) $(call macro_libs,$(PARTITION_MACROS),$(3))"
+
+# every OpenROAD stage reads these
+TOP_STAGE_INPUTS := $(call hashes,$(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(PARTITION_LEF) \
+	$(PARTITION_VIEWS)/sdl_detector_slow.lib)
+
+.PHONY: synth-top views-top place-top early-top clean-top
+
+synth-top: $(TOP_BUILD)/synth.v
+views-top: $(PARTITION_LEF)
+place-top: $(TOP_BUILD)/reports/place.rpt $(TOP_BUILD)/reports/place.png
+
+# partition abstract and timing models, one corner a session
+$(PARTITION_LEF): $(call hashes,$(PARTITION_DB) flow/top/abstract.tcl) $(TOP_KIT_LIBS)
+	mkdir -p $(PARTITION_VIEWS)
+	$(call run_openroad,$(call view_env,slow,$(CELL_LIB_SLOW),$(MACRO_CORNER_SLOW)),top/abstract,$(TOP_BUILD)/logs/views_slow.log)
+	$(call run_openroad,$(call view_env,typ,$(CELL_LIB_TYP),$(MACRO_CORNER_TYP)),top/abstract,$(TOP_BUILD)/logs/views_typ.log)
+	$(call run_openroad,$(call view_env,fast,$(CELL_LIB_FAST),$(MACRO_CORNER_FAST)),top/abstract,$(TOP_BUILD)/logs/views_fast.log)
+
+$(PARTITION_LIBS): $(PARTITION_LEF) ;
+
+# stages
+$(TOP_BUILD)/synth.v: $(call hashes,$(TOP_RTL) $(TOP_JSON) flow/top/synth.tcl flow/common.mk) $(TOP_KIT_LIBS)
+	$(call run_yosys,$(TOP_SYNTH_ENV),top/synth,$(TOP_BUILD)/logs/synth.log)
+
+$(TOP_BUILD)/synchronizers.txt: $(TOP_BUILD)/synth.v ;
+
+$(TOP_BUILD)/scan.odb: $(call hashes,$(TOP_BUILD)/synth.v $(TOP_BUILD)/synchronizers.txt flow/top/scan.tcl) \
+		$(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV),top/scan,$(TOP_BUILD)/logs/scan.log)
+
+$(TOP_BUILD)/floorplan.odb: $(call hashes,$(TOP_BUILD)/scan.odb flow/floorplan.tcl flow/top/floorplan.tcl \
+		flow/top/macros.tcl flow/top/clock_root.tcl flow/top/pins.tcl) $(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV),floorplan,$(TOP_BUILD)/logs/floorplan.log)
+
+$(TOP_BUILD)/pdn.odb: $(call hashes,$(TOP_BUILD)/floorplan.odb flow/pdn.tcl flow/top/pdn.tcl) $(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV),pdn,$(TOP_BUILD)/logs/pdn.log)
+
+$(TOP_BUILD)/gpl.odb: $(call hashes,$(TOP_BUILD)/pdn.odb flow/top/gpl.tcl flow/top/stitch.tcl) $(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV),top/gpl,$(TOP_BUILD)/logs/gpl.log)
+
+$(TOP_BUILD)/resize.odb: $(call hashes,$(TOP_BUILD)/gpl.odb flow/resize.tcl) $(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV),resize,$(TOP_BUILD)/logs/resize.log)
+
+$(TOP_BUILD)/place.odb: $(call hashes,$(TOP_BUILD)/resize.odb flow/dpl.tcl) $(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV),dpl,$(TOP_BUILD)/logs/dpl.log)
+
+$(TOP_BUILD)/reports/place.rpt: $(call hashes,$(TOP_BUILD)/place.odb flow/top/report.tcl) $(TOP_STAGE_INPUTS)
+	$(call run_openroad,$(TOP_ENV) STAGE=place,top/report,$(TOP_BUILD)/logs/report_place.log)
+
+$(TOP_BUILD)/reports/place.png: $(call hashes,$(TOP_BUILD)/place.odb flow/top/image.tcl) $(TOP_STAGE_INPUTS)
+	env $(TOP_ENV) STAGE=place QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash \
+		flow/top/image.tcl > $(TOP_BUILD)/logs/image_place.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/image_place.log; false)
+
+# constraints before routing, on the synthesized netlist
+early-top: $(TOP_BUILD)/synth.v $(PARTITION_LIBS)
+	signoff validate signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/top_early
+
+clean-top:
+	rm -rf $(TOP_BUILD) $(HASH_DIR)/$(TOP_BUILD)

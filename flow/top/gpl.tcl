@@ -1,0 +1,42 @@
+source flow/load.tcl
+load_design pdn.odb
+set block [ord::get_db_block]
+
+# routing layers
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global placement
+set_dont_use $::env(DONT_USE)
+global_placement -timing_driven -density $place_density
+
+# gap region
+# Global placement ignores an inclusive region, so any member that it left
+# outside the gap is moved to the gap's nearest edge before legalization.
+set region [$block findRegion gap]
+set box [lindex [$region getBoundaries] 0]
+set moved 0
+foreach inst [$region getRegionInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+  set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+  if {$inside_x != $x || $inside_y != $y} {
+    $inst setLocation $inside_x $inside_y
+    incr moved
+  }
+}
+puts "gap region: $moved of [llength [$region getRegionInsts]] members moved into the gap"
+
+# scan chains by location
+source $::env(LEVEL_DIR)/stitch.tcl
+
+# port buffers
+# Ports are buffered after stitching, so that the chains end on the scan
+# output ports themselves.
+buffer_ports
+
+write_db $build/gpl.odb
