@@ -64,6 +64,15 @@ Area is the standard cell area.
      - 0
      -
      - 517,519
+   * - `det-06-band-edge-north <det-06-band-edge-north.rst>`_
+     - ``sdl_detector``
+     - detailed placement
+     - 1.017
+     - 0.000
+     - -0.210
+     - 0
+     -
+     - 517,387
    * - `top-01-placed-trial <top-01-placed-trial.rst>`_
      - ``sdl_top``
      - detailed placement, without the linker

@@ -105,7 +105,7 @@ def check_macros(report, block, halo_um, legal):
         report.check(f"macro {name} orientation", facing,
                      f"{inst.getOrient()} on the {'south' if south else 'north'} row, pins at y = {microns(block, pin_y):.2f}")
         bank = "even" if "even" in name else "odd" if "odd" in name else None
-        report.check(f"macro {name} row", bank == ("even" if south else "odd"),
+        report.check(f"macro {name} row", bank == ("odd" if south else "even"),
                      f"{bank} bank on the {'south' if south else 'north'} row")
         zones.append((name, odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo), box))
     for index, (name, _, box) in enumerate(zones):
@@ -146,10 +146,10 @@ def check_pins(report, block):
         if not shapes:
             misplaced.append(f"{term.getName()} unplaced")
         for layer, box in shapes:
-            if box.yMin() != die.yMin() or box.xMin() < die.xMax() - corner or layer not in PIN_LAYERS:
+            if box.yMax() != die.yMax() or box.xMin() < die.xMax() - corner or layer not in PIN_LAYERS:
                 misplaced.append(f"{term.getName()} on {layer} at ({microns(block, box.xMin()):.2f}, {microns(block, box.yMin()):.2f})")
     report.check("signal pins", not misplaced,
-                 f"south edge, within {PORT_CORNER_UM:.0f} um of the south-east corner, on {'/'.join(sorted(PIN_LAYERS))}"
+                 f"north edge, within {PORT_CORNER_UM:.0f} um of the north-east corner, on {'/'.join(sorted(PIN_LAYERS))}"
                  if not misplaced else f"{len(misplaced)} misplaced, first {misplaced[0]}")
     report.check("supply pins", not supply, f"on {SUPPLY_LAYER}" if not supply else f"{supply[0]} off {SUPPLY_LAYER}")
 

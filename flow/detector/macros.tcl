@@ -21,7 +21,7 @@ proc place_at {inst orient x y} {
 }
 
 # sram rows
-# even banks take the south edge, which faces the band at the top level, and
+# even banks take the north edge, which faces the band at the top level, and
 # the south row is mirrored so that the pins on the macro's bottom edge face
 # the logic
 set core [$block getCoreArea]
@@ -33,7 +33,7 @@ set raw_even [macro_named $block RM_IHPSG13_1P_512x64_c2_bm_bist *even*]
 set raw_odd [macro_named $block RM_IHPSG13_1P_512x64_c2_bm_bist *odd*]
 set filtered_even [macro_named $block RM_IHPSG13_1P_512x32_c2_bm_bist *even*]
 set filtered_odd [macro_named $block RM_IHPSG13_1P_512x32_c2_bm_bist *odd*]
-set rows [list MX [list $raw_even $filtered_even] R0 [list $raw_odd $filtered_odd]]
+set rows [list R0 [list $raw_even $filtered_even] MX [list $raw_odd $filtered_odd]]
 foreach {orient insts} $rows {
   set x $core_left
   foreach inst $insts {

@@ -1,8 +1,8 @@
 # port segment
-# metal3 runs along the south edge, so pins alternate between metal2 and metal4
+# metal3 runs along the north edge, so pins alternate between metal2 and metal4
 set die [$block getDieArea]
 set die_right [expr {[$die xMax] / double($dbu)}]
-set die_bottom [expr {[$die yMin] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
 set groups {
   clk_core det_rst_n scan_en scan_mode scan_in* scan_out*
   cfg_we cfg_addr* cfg_wdata*
@@ -29,7 +29,7 @@ set x [expr {$die_right - $pin_pitch}]
 set index 0
 foreach name $ordered {
   set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
-  place_pin -pin_name $name -layer $layer -location [list $x $die_bottom] -pin_size {0.2 0.8} \
+  place_pin -pin_name $name -layer $layer -location [list $x $die_top] -pin_size {0.2 0.8} \
     -force_to_die_boundary -placed_status
   set x [expr {$x - $pin_pitch}]
   incr index
