@@ -46,8 +46,8 @@ Effect of each reset
      - A tile in progress is aborted. Detectors, linker and counters return to idle. ``dma_load_tready`` and ``dma_drain_tvalid`` are low, pixel beats are ignored. The table contents are undefined afterwards.
      - Registers keep their values. ``STATUS.CORE_IN_RESET`` reads 1 while the core is in reset, ``STATUS.CORE_RESET_SEEN`` is set, ``STATUS.BUSY`` falls, and ``STATUS.DONE`` is not set. A ``START`` write ends with ``apb_pslverr``.
    * - ``apb_presetn`` alone
-     - A tile already started runs to completion with the configuration it copied and then sets ``STATUS.DONE``. A start that the core has seen but whose configuration copy overlapped the APB reset is discarded.
-     - Registers return to their reset values, ``apb_pready`` is low, ``apb_irq`` is low. ``STATUS.BUSY`` reads 1 while a tile is still running in the core.
+     - A tile already started runs to completion with the configuration it copied. A start whose configuration copy overlapped the APB reset is discarded, and a ``START`` written just before the reset may be lost.
+     - Registers return to their reset values, ``apb_pready`` is low, ``apb_irq`` is low. ``STATUS.BUSY`` reads 1 while a tile is still running in the core, and ``STATUS.DONE`` is set when it ends after the APB side is out of reset. A tile that ends during the APB reset sets no ``DONE``.
    * - both
      - As for ``rst_core_n`` alone.
      - As for ``apb_presetn`` alone. No tile starts after the resets end until a ``START`` is written.
@@ -184,7 +184,7 @@ The outcome does not depend on the order between channels, except in these cases
 Candidate rate
 ~~~~~~~~~~~~~~
 
-The linker accepts one candidate every three cycles while consecutive candidates' 2x2 blocks share no cell.
+The linker accepts one candidate every three cycles while consecutive candidates' 2x2 blocks share no cell. Gaps between accepted candidates are 3, 6, or 8 cycles and more.
 A candidate whose block shares a cell with that of a candidate still in the linker pipeline waits until that candidate's entry is written, at most eight cycles.
 
 DMA streams

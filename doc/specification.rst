@@ -239,11 +239,14 @@ The cycles are numbered from the one in which the candidate is in the port regis
 
 A candidate in the pending register enters the port register in the next cycle only when both hold:
 
-* No candidate is in cycle 1, 2, 5 or 7. Two candidates that entered ``d`` cycles apart would meet on a bank for ``d`` of 2, 5 or 7 (the accesses are at 1, 3 and 8), and on the compare units for ``d`` of 2. A gap of 1 is left out too, so that the rate does not fall into a pattern slower than one in three.
+* No candidate is in cycle 1, 2, 4, 5 or 7. Two candidates that entered ``d`` cycles apart would meet on a bank for ``d`` of 2, 5 or 7 (the accesses are at 1, 3 and 8), and on the compare units for ``d`` of 2. Gaps of 1 and 4 are left out as well, so that the allowed gaps are 3, 6 and 8 or more. With a gap of 4 allowed, a candidate that entered late behind another pushed every waiting candidate to a gap of 4, and the rate fell to one in four cycles for as long as candidates waited.
 * No candidate in cycles 1 to 7 has a block that shares a cell with this one, that is block origins within one cell of each other in both ``x`` and ``y``. A candidate in cycle 8 writes at the end of this cycle, before the new one's first read.
 
 The pipeline's stage valid bits are the reservation register. With no shared cells, candidates enter every three cycles, and at most three are in cycles 1 to 8, so the conflict check compares against at most three blocks.
+A candidate waits in the pending register for at most eight cycles.
 Slots 0 and 1 of one bank are read two cycles apart, and a candidate that entered three cycles later reads in the cycles between, so the capture registers shift every cycle and never hold two candidates' words at once.
+The slot 1 words are compared after the slot 0 words of all four cells, so on equal distances the select compares the block-cell index first and the slot second, which gives the interface's tie order.
+An overflow writes nothing.
 
 The accesses at 1, 3 and 8 fall in three different cycles modulo 3, which is why slot 0 is read from the port register itself. A write in cycle 7 would put the select, the new word and up to 1.6 mm of wire in one cycle.
 
@@ -294,21 +297,28 @@ Start handshake
 ~~~~~~~~~~~~~~~
 
 The APB side inverts its request toggle on an accepted ``START``.
-The core compares the synchronized request with its acknowledge toggle. When they differ it makes them equal. If it is idle and the APB side is not in reset, it also starts a tile.
-``BUSY`` is the request differing from the synchronized acknowledge, or the synchronized core busy.
-``DONE`` is set when the synchronized busy falls while the core reset is not seen.
-A ``START`` is accepted only while ``BUSY`` is 0 and the core is out of reset.
+The core compares the synchronized request with its acknowledge toggle.
+When they differ and the core is idle with the APB side out of reset, it starts the copy.
+It copies the configuration in one cycle and then waits three cycles. At the end of that window it makes the acknowledge equal to the request, and raises its busy flag only if the APB reset was not seen from the start until then.
+When they differ in any other case, the acknowledge follows the request in the next cycle and nothing starts.
+A discarded start therefore never shows busy.
+The APB reset reaches the core through a reset synchronizer and a further two-stage synchronizer, so the start decision reads a settled level. A start is discarded when the APB reset began before the copy or up to about one cycle after it. A later reset in the window may or may not discard it, and either outcome uses a complete copy.
 
-On a start the core copies the configuration in one cycle and then waits three cycles. If the APB reset was asserted at any time from the start until the end of the wait, the start is discarded and the core returns to idle.
+The core changes its acknowledge and its busy flag in the same cycle, and the two cross in separate synchronizers, so the APB side can see the acknowledge one cycle before the busy flag.
+It therefore reads the acknowledge one register after its synchronizer. ``BUSY`` is the request differing from that delayed acknowledge, or either of the last two stages of the busy synchronizer.
+``DONE`` is set when the synchronized busy falls while the core reset is not seen, in the same cycle as ``BUSY`` falls.
+A ``START`` is accepted only while ``BUSY`` is 0 and the core is out of reset.
 The copy is safe because every configuration write is refused from the ``START`` write until ``BUSY`` falls.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the core is in reset its acknowledge toggle loads the synchronized request, and its busy flag is cleared, so after the reset the two toggles agree and nothing starts.
-While the APB side is in reset its request toggle loads the synchronized acknowledge, so the core sees no new request.
-While both are in reset the request toggle is forced to 0 instead, and the acknowledge follows it. Without this the two toggles would copy each other round a loop and could leave reset unequal, which would start a tile that nobody asked for.
+While the core is in reset its acknowledge toggle follows the synchronized request, and its busy flag is cleared, so after the reset the two toggles agree and nothing starts.
+While the APB side alone is in reset its request toggle holds its level, so it cannot chase the acknowledge. A request that was outstanding is either discarded by the core's copy check or acknowledged without a tile.
+While both are in reset the request toggle is forced to 0 and the acknowledge follows it. Without this the two toggles, which start at random levels, would never be brought to agree, and a tile that nobody asked for could start after the resets.
 The core reset is seen on the APB side at once through its reset synchronizer, and for two ``apb_pclk`` cycles after it ends, so the fall of the synchronized busy that it causes never sets ``DONE``.
+A tile that ends while the APB side is in reset, its synchronizer release included, sets no ``DONE``.
+The synchronizer flops have no reset and keep sampling while their own domain is in reset.
 
 Tile phases
 ~~~~~~~~~~~
