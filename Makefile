@@ -10,3 +10,7 @@ include flow/top.mk
 
 model:
 	$(MAKE) -C formal
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -359,3 +359,117 @@ Scan
 ~~~~
 
 Each detector has four chains, all on ``clk_core``. At the top, chain ``k`` (0 to 3) runs through chain ``k`` of ``u_detector0`` to ``u_detector3`` in turn and then through a share of the top's own ``clk_core`` registers. Chain 4 holds the ``apb_pclk`` registers. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The first synthesis with the project's flow (``make synth-detector``, delay-oriented mapping, before scan replacement) gives the detector below.
+The plan estimated 17,000 cells for a detector with its tree and repair buffers. The filters and the candidate queue are larger than planned, because a 17x10 Booth multiplier maps to about 850 cells here and the kit has no flip-flop with an enable, so each of the queue's 1,000 storage bits also takes a multiplexer.
+The planned size of the partition is therefore 30,000 cells, within the limit of 34,000 cells that the sign-off configuration holds it to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Area (um2)
+   * - ``sdl_vertical_filter``
+     - 2
+     - 9,362
+     - 106,394
+   * - ``sdl_horizontal_filter``
+     - 2
+     - 8,962
+     - 119,146
+   * - ``sdl_filter_sum``
+     - 1
+     - 600
+     - 7,586
+   * - ``sdl_candidate_fifo``
+     - 1
+     - 5,267
+     - 89,265
+   * - ``sdl_nms``
+     - 1
+     - 2,843
+     - 33,858
+   * - ``sdl_raw_line_buffer``
+     - 1
+     - 1,220
+     - 26,995
+   * - ``sdl_filtered_line_buffer``
+     - 1
+     - 829
+     - 16,408
+   * - ``sdl_detector_config``
+     - 1
+     - 664
+     - 11,211
+   * - ``sdl_pixel_input``
+     - 1
+     - 212
+     - 3,594
+   * - ``sdl_detector`` and SRAM wrappers
+     -
+     - 114
+     - 3,306
+   * - total
+     -
+     - 30,073
+     - 417,763
+
+The top's own logic, without the linker, maps to 3,934 cells (APB registers, shadow and crossings 2,092, band pipeline, slices, gates and reset 1,843).
+The linker's count is added when it is synthesized.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The core is sized from the scan netlist at 52% utilization, counting cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - standard cells with scan flops and ties
+     - 469,726
+   * - clock tree and repair, 15%
+     - 70,459
+   * - two 512x64 and two 512x32 SRAMs
+     - 459,645
+   * - core at 52%
+     - 1,922,750
+
+At 1.5:1, rounded to rows (3.78 um) and sites (0.48 um), the core is 1,695.84 x 1,134.00 um and the die 1,711.20 x 1,149.12 um.
+In the partition's own frame the north edge faces the band.
+The north row holds the even banks (``R0``, pins on their lower edge facing the logic) and the south row the odd banks (``MX``).
+Each row is 784.48 + 24 + 416.64 = 1,225.12 um long, so 470.72 um of the north edge is left at the east end for the port segment. The 90 signal pins take 130 um of it, on Metal2 and Metal4 at a 1.44 um pitch.
+The partition routes Metal1 to Metal5, and its supply pins are TopMetal1 straps.
+
+Top
+~~~
+
+The top is a 2x2 array of partitions around a horizontal band of about 390 um.
+The die height is two partitions and the band, 2 x 1,149.12 + 390 = 2,688 um, rounded to 2,691.36 um of core and 2,714.04 um of die.
+At 1.4:1 the die is 3,799.68 um wide. Two partitions and a 29.76 um channel leave a strip of 163.6 um at each end of the partition rows for the pixel and DMA port registers and decoupling.
+The band holds the four linker SRAMs in one row with pins facing south, 4 x 784.48 + 330 = 3,467.92 um including the 330 um gap at the die centre, and the linker strip below them.
+The partitions are placed as ``u_detector0`` north-west (``MX``), ``u_detector1`` north-east (``R180``), ``u_detector2`` south-west (``R0``) and ``u_detector3`` south-east (``MY``), so every port segment lies at the die centre.
+The die is larger than the plan's 3,500 x 2,500 um because the partition is.
+
+Timing budgets
+--------------
+
+Every partition port has 30% of the ``clk_core`` period (2.61 ns) outside, counted from the mean clock arrival, with a minimum of 0.
+The top's register for a partition port sits within about 300 um of the port segment. Its clock-to-output (0.28 ns), a ``sg13g2_buf_4`` driving 300 um and 30 fF (0.24 ns), the wire (0.035 ns) and 5% derate come to 0.58 ns, and the 0.5 ns that such a register may sit from the mean arrival brings it to 1.08 ns, so the budget leaves the top 1.5 ns.
+The same budget serves all four placements, and in shift mode it gives 12 ns of the 40 ns period.
+Top ports have the requirements' delays: pixel inputs 3.5 ns, DMA inputs and outputs 4.3 ns and APB inputs and outputs 9 ns, each port driven by ``sg13g2_buf_4`` and loaded with 30 fF.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared between the levels: 2.0% inside the partition from its TopMetal1 pins and 1.0% in the top from its TopMetal2 straps.
+The partition grid has Metal1 rails, Metal4 and Metal5 straps, a macro grid to the SRAMs' Metal4 supply pins and TopMetal1 straps as its pins.
