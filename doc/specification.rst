@@ -247,6 +247,9 @@ A candidate waits in the pending register for at most eight cycles.
 Slots 0 and 1 of one bank are read two cycles apart, and a candidate that entered three cycles later reads in the cycles between, so the capture registers shift every cycle and never hold two candidates' words at once.
 The slot 1 words are compared after the slot 0 words of all four cells, so on equal distances the select compares the block-cell index first and the slot second, which gives the interface's tie order.
 An overflow writes nothing.
+The slot 0 winner is chosen in cycle 4, and its word is copied from the core registers in cycle 5, while they still hold it.
+A compare unit treats an offset of more than 4 pixels on either axis as outside the radius, which is exact for every radius that ``RADIUS`` accepts.
+A block cell outside the tile is read at an aliased address, masked out of the compare and never written.
 
 The accesses at 1, 3 and 8 fall in three different cycles modulo 3, which is why slot 0 is read from the port register itself. A write in cycle 7 would put the select, the new word and up to 1.6 mm of wire in one cycle.
 
@@ -419,8 +422,34 @@ The planned size of the partition is therefore 30,000 cells, within the limit of
      - 30,073
      - 417,763
 
-The top's own logic, without the linker, maps to 3,934 cells (APB registers, shadow and crossings 2,092, band pipeline, slices, gates and reset 1,843).
-The linker's count is added when it is synthesized.
+The top level maps to 13,163 cells, near the plan's 13,000, so ``N`` stays at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan (cells)
+     - Cells
+   * - arbiter, hash, conflict check and reservation (``sdl_link_arbiter``, ``sdl_link_hash``, ``sdl_link_hazard``)
+     - 2,000
+     - 1,328
+   * - bank interface and capture registers (``sdl_link_banks``), before hold delay cells
+     - 2,500
+     - 753
+   * - four distance compare units and nearest select with the write-back word
+     - 3,000
+     - 3,454
+   * - clear, load and drain with the eight-entry drain queue, and the counts
+     - 1,500
+     - 3,694
+   * - APB registers, shadow registers and crossings
+     - 2,500
+     - 2,092
+   * - band pipeline, slices, clock gates and reset
+     - 1,500
+     - 1,843
+
+The drain queue of eight 65-bit words takes about 2,400 of the cells of clear, load and drain. The DMA slices are two-entry skid buffers, so that ``tready`` at each port comes from a register.
 
 Floorplan
 ---------
