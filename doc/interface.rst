@@ -47,7 +47,7 @@ Effect of each reset
      - Registers keep their values. ``STATUS.CORE_IN_RESET`` reads 1 while the core is in reset, ``STATUS.CORE_RESET_SEEN`` is set, ``STATUS.BUSY`` falls, and ``STATUS.DONE`` is not set. A ``START`` write ends with ``apb_pslverr``.
    * - ``apb_presetn`` alone
      - A tile already started runs to completion with the configuration it copied. A start whose configuration copy overlapped the APB reset is discarded, and a ``START`` written just before the reset may be lost.
-     - Registers return to their reset values, ``apb_pready`` is low, ``apb_irq`` is low. ``STATUS.BUSY`` reads 1 while a tile is still running in the core, and ``STATUS.DONE`` is set when it ends after the APB side is out of reset. A tile that ends during the APB reset sets no ``DONE``.
+     - Registers return to their reset values, ``apb_pready`` is low, ``apb_irq`` is low. ``STATUS.BUSY`` reads 1 while a tile is still running in the core, and ``STATUS.DONE`` is set when its end reaches the APB side, three or four ``apb_pclk`` cycles later, after the APB reset has been released. A tile whose end arrives earlier sets no ``DONE``.
    * - both
      - As for ``rst_core_n`` alone.
      - As for ``apb_presetn`` alone. No tile starts after the resets end until a ``START`` is written.
@@ -337,7 +337,7 @@ Meeting points
    * - Write to ``ROUND`` through ``OFFSET5`` while ``BUSY``
      - ``apb_pslverr``, no change. The tile uses the values copied at its start.
    * - ``START`` while ``BUSY`` or ``CORE_IN_RESET``
-     - ``apb_pslverr``, no change (``IRQ_ENABLE`` included).
+     - ``apb_pslverr``, no change (``IRQ_ENABLE`` included). Both are sampled in the setup phase, so a ``START`` whose access phase meets the start of a core reset ends without an error and is lost, as if the reset had followed it.
    * - ``ROUND`` above 5 or ``RADIUS`` above 4
      - ``apb_pslverr``, no change.
    * - W1C of ``DONE`` in the cycle that sets it

@@ -301,26 +301,25 @@ Start handshake
 
 The APB side inverts its request toggle on an accepted ``START``.
 The core compares the synchronized request with its acknowledge toggle.
-When they differ and the core is idle with the APB side out of reset, it starts the copy.
-It copies the configuration in one cycle and then waits three cycles. At the end of that window it makes the acknowledge equal to the request, and raises its busy flag only if the APB reset was not seen from the start until then.
+When they differ and the core is idle with the APB side out of reset, it loads the shadow registers at that edge and spends four cycles in the copy phase. At the end of that window it makes the acknowledge equal to the request, and raises its busy flag only if the APB reset was not seen from the start until then.
 When they differ in any other case, the acknowledge follows the request in the next cycle and nothing starts.
 A discarded start therefore never shows busy.
-The APB reset reaches the core through a reset synchronizer and a further two-stage synchronizer, so the start decision reads a settled level. A start is discarded when the APB reset began before the copy or up to about one cycle after it. A later reset in the window may or may not discard it, and either outcome uses a complete copy.
+The APB reset reaches the core through a reset synchronizer and a further two-stage synchronizer, so the start decision reads a settled level. A start is discarded when the APB reset began before the copy or in the first cycle after it. One that begins in the second cycle may or may not discard it, and a later one never does. Either outcome uses a complete copy.
 
 The core changes its acknowledge and its busy flag in the same cycle, and the two cross in separate synchronizers, so the APB side can see the acknowledge one cycle before the busy flag.
 It therefore reads the acknowledge one register after its synchronizer. ``BUSY`` is the request differing from that delayed acknowledge, or either of the last two stages of the busy synchronizer.
 ``DONE`` is set when the synchronized busy falls while the core reset is not seen, in the same cycle as ``BUSY`` falls.
 A ``START`` is accepted only while ``BUSY`` is 0 and the core is out of reset.
-The copy is safe because every configuration write is refused from the ``START`` write until ``BUSY`` falls.
+The copy is taken within three ``clk_core`` cycles of the request reaching the core, before another APB write can complete. Every configuration write is also refused from the ``START`` write until ``BUSY`` falls, as a second guard.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the core is in reset its acknowledge toggle follows the synchronized request, and its busy flag is cleared, so after the reset the two toggles agree and nothing starts.
 While the APB side alone is in reset its request toggle holds its level, so it cannot chase the acknowledge. A request that was outstanding is either discarded by the core's copy check or acknowledged without a tile.
-While both are in reset the request toggle is forced to 0 and the acknowledge follows it. Without this the two toggles, which start at random levels, would never be brought to agree, and a tile that nobody asked for could start after the resets.
+While both are in reset the request toggle is forced to 0 and the acknowledge follows it. The request flop has no reset, so this gives it a known level after power-up, and the acknowledge then agrees with it before either reset ends.
 The core reset is seen on the APB side at once through its reset synchronizer, and for two ``apb_pclk`` cycles after it ends, so the fall of the synchronized busy that it causes never sets ``DONE``.
-A tile that ends while the APB side is in reset, its synchronizer release included, sets no ``DONE``.
+``DONE`` is set three or four ``apb_pclk`` cycles after the core's busy flag falls, if the APB reset synchronizer has released by then. A tile that ends earlier in an APB reset sets no ``DONE``.
 The synchronizer flops have no reset and keep sampling while their own domain is in reset.
 
 Tile phases

@@ -8,8 +8,8 @@ const
   POSITIONS : 8;
   PENDING_CYCLES : 8;
 
-  -- proposed change, off as specified
-  RESERVE_CYCLE_4 : false;
+  -- reservation of the first specification, without cycle 4, for the findings
+  FIRST_RESERVATION : false;
 
   -- deliberate faults, 0 for none
   FAULT : 0;
@@ -349,8 +349,8 @@ end;
 function reserved() : boolean;
 begin
   return stage[1].busy | stage[2].busy
-       | (FAULT != 1 & stage[5].busy) | stage[7].busy
-       | (RESERVE_CYCLE_4 & stage[4].busy);
+       | (!FIRST_RESERVATION & stage[4].busy)
+       | (FAULT != 1 & stage[5].busy) | stage[7].busy;
 end;
 
 function held() : boolean;
