@@ -109,3 +109,18 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - medium
      - Skew limited to one line in the interface, and a 32-entry queue derived from it.
      - Bench clustered load with one line of skew and no dropped candidate.
+   * - 20
+     - The acknowledge and the busy flag crossed in separate synchronizers, so ``BUSY`` could read 0 for one APB cycle after a ``START``, and a second ``START`` in that cycle was lost.
+     - high
+     - The APB side reads the acknowledge one register after its synchronizer, and ``BUSY`` includes both busy synchronizer stages.
+     - Tile protocol model (``make -C formal findings`` reproduces the first design, ``make -C formal`` passes). Bench APB and reset runs.
+   * - 21
+     - With the request loading the synchronized acknowledge during an APB reset alone, the two toggles chased each other and a tile started with reset-value configuration.
+     - high
+     - An APB reset alone holds the request toggle. Both resets together force it to 0.
+     - Tile protocol model, finding and fault variants. Bench APB reset swept across the start handshake.
+   * - 22
+     - A late candidate entering four cycles after another pushed every waiting candidate to a gap of four, one candidate in four cycles.
+     - medium
+     - Cycle 4 is reserved as well, so the allowed gaps are 3, 6 and 8 or more.
+     - Bucket pipeline model (``bucket_rate`` reproduces the first rule). Bench ``test=rate`` (``FIGURE candidate_interval``).
