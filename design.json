@@ -67,7 +67,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate",
+      "+test=resets",
+      "+test=apb",
+      "+test=streams",
+      "+test=clustered"
     ],
     "timescale": "1ns/1ps"
   },
@@ -75,11 +80,12 @@
   "model": "model/sdl_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "sdl_detector"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/common.mk",
+    "config": "flow/top.mk",
     "sdc": [
       "constraints/sdl_top.func.sdc"
     ]
