@@ -7,7 +7,7 @@ Tables load and drain over 64-bit AXI4-Stream between tiles, and the host config
 
 ![Placed detector partition](runs/det-06-band-edge-north.png)
 
-The design is not signed off. The figures below are from placement, with the linker still missing from the top.
+The design is not signed off. The layout figures below are from placement. The top's placed figures predate the linker RTL and are estimates.
 
 ## Targets and results
 
@@ -15,7 +15,8 @@ The design is not signed off. The figures below are from placement, with the lin
 |---|---|---|---|
 | `clk_core` at the slow corner with 5% OCV, partition | 8.695 ns, WNS >= 0 | WNS +1.017 ns placed, ideal clocks | det-06-band-edge-north |
 | `clk_core`, top | 8.695 ns | WNS +0.297 ns placed without the linker (estimate) | top-01-placed-trial |
-| Tile time | at most 205,000 cycles | not yet measured | |
+| Tile time | at most 205,000 cycles | 200,764 cycles (RTL) | bench `test=workload`, commit 08b46f3 |
+| Linker rate, non-conflicting candidates | one in 3 cycles | 3.000 cycles (RTL) | bench `test=rate`, commit 08b46f3 |
 | Partition utilization | 52% | 50.8% placed | det-06-band-edge-north |
 | Partition static drop | 2.0% | VDD 1.65%, VSS 0.87% at placement (estimate, default activity) | det-06-band-edge-north |
 | Top static drop | 1.0% | not yet measured with the partitions' current | |
