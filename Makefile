@@ -7,6 +7,7 @@ all:
 include flow/common.mk
 include flow/detector.mk
 include flow/top.mk
+include flow/checks.mk
 
 model:
 	$(MAKE) -C formal

@@ -160,7 +160,7 @@ module four_state_tb #(
     end
   endtask
 
-  // top outputs
+  // judged outputs
   if (LEVEL == "sdl_top") begin : top_checks
     int pready_index;
     int pslverr_index;

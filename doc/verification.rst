@@ -1,0 +1,154 @@
+Verification
+============
+
+The design is verified by a self-checking testbench of the top level against a Python reference model, by two Murphi models of its ordering rules, and by two simulations of the project's own for reset and scan.
+Sign-off (the ``signoff`` command) runs the testbench on the RTL and on the netlists, and measures coverage and mutants. The project adds nothing to those checks.
+
+Testbench
+---------
+
+``tb/sdl_top_tb.sv`` drives the four pixel streams, both DMA streams and the APB port of ``sdl_top`` and checks every output that the interface fixes in every cycle.
+Pixels are computed in the bench from a spot list in ``tests/cases``, a background and a hash noise, exactly as ``model/sdl_model.py`` computes them, so no pixel file is needed.
+The model writes the configurations, the loaded tables, the expected drained tables and the expected counts into ``tests/cases`` (``python3 model/make_cases.py``).
+Where the interface lets the order between channels decide the outcome, the model lists every allowed outcome and the bench accepts exactly those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - A round 3 tile that loads a table, takes about 1,900 candidates at one beat a cycle on all four channels and drains the table, with idle phases before and after. Prints ``FIGURE tile_cycles`` and the idle and busy windows.
+   * - ``test=rate``
+     - Bursts of non-conflicting candidates at the end of a tile. Prints ``FIGURE candidate_interval``. Also the design-review geometries, plateaus, saturation, ties, radius, overflow and drops.
+   * - ``test=resets``
+     - Each reset alone and together at the minimum length, idle and mid-traffic, swept over the start handshake, from random toggle levels, with a first access after each reset and a checked tile at the end.
+   * - ``test=apb``
+     - Reset values, every register, unused bits, unlisted addresses, range errors, writes while busy, ``START`` while busy or in core reset, W1C and the interrupt.
+   * - ``test=streams``
+     - Random pauses, one line of skew, the pause after plane 1 of column 0, every stream error, a misplaced load ``tlast`` and drain backpressure.
+   * - ``test=clustered``
+     - A clustered load with one line of skew (nothing dropped, tile within budget) and the model-checking cases of the linker.
+
+The bench cannot see inside the design, so the eight-cycle bound of the bucket loop is held by assertions in the linker RTL instead (one access per bank per cycle, no shared block cell in flight, every write-back seven cycles after the port register).
+
+Reset and scan checks
+---------------------
+
+Two simulations of the project's own stand beside the sign-off command.
+The four-state simulation shows that no control output is unknown after the resets, and the scan shift simulation shows that every chain shifts through its full length.
+Both run in Icarus Verilog with the kit's SRAM models, compiled with ``FUNCTIONAL``, and its standard-cell models.
+A run fails when a judged output is unknown or a chain is wrong. It also fails when it cannot reach a verdict because of a missing file, a tool error, a time-out or a line of simulator output that the script does not recognize.
+The scripts exit with 1 on a miss and with 2 on a run that could not be judged.
+
+Netlists are simulated with a run-time copy of the cell models in which every register output has a delay of 0.1 ns.
+The kit's models switch in zero time, so a register on a deeper branch of a clock tree or behind a clock gate could otherwise take the value that its neighbour took at the same edge.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/four_state.py`` runs ``tests/four_state_tb.sv`` on one level, as RTL or as a netlist.
+Every register starts unknown, both clocks run at their nominal periods, every input is held at an idle value and ``scan_mode`` is 0.
+At the top, ``rst_core_n`` and ``apb_presetn`` are asserted together from time zero and released after 80 ns, the minimum that the interface allows.
+The partition alone has ``det_rst_n`` low for 8 ``clk_core`` cycles, which is less than the reset pipeline of the top gives it.
+Over the next 1,000 ``clk_core`` cycles each judged output is sampled on the falling edge of its own clock.
+The top also reads every APB address once, starting 16 ``apb_pclk`` cycles after the release, and ``apb_prdata`` and ``apb_pslverr`` are judged in the access phase of each read.
+One unknown or high-impedance bit in any sample fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Judged
+     - Not judged
+   * - ``sdl_top``
+     - ``apb_pready``, ``apb_pslverr``, ``apb_irq``, ``apb_prdata`` and ``apb_pslverr`` in each read, ``dma_load_tready``, ``dma_drain_tvalid``, ``dma_drain_tlast``, and ``scan_out`` in the RTL
+     - ``dma_drain_tdata``, because the table contents are undefined after a core reset
+   * - ``sdl_detector``
+     - ``cand_valid``, ``det_busy``, ``det_error``, and ``scan_out`` in the RTL
+     - ``cand_data``, which is qualified by ``cand_valid``
+
+In a netlist ``scan_out`` is driven by the last register of a chain, which can be a data register without a reset, so the scan shift simulation judges it instead.
+RTL simulation treats an unknown ``if`` or ``case`` condition as false, so the netlist runs are the stricter test.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.py`` writes the Verilog netlist of a placed or routed database with OpenROAD.
+It traces each chain from ``scan_in[k]`` to ``scan_out[k]`` through buffers, inverters and the ``SCD`` pins of scan flops.
+The length of a chain is the number of scan flops on that path.
+A chain that forks, is cut or ends on another output fails, and so does a scan flop that is on no chain.
+At the top the partition's chains are traced first and counted into each top chain that passes through ``u_detector0`` to ``u_detector3``.
+
+``tests/scan_shift_tb.sv`` holds ``scan_mode`` and ``scan_en`` at 1 and both resets released, and runs both clocks at the shift period of 40 ns.
+Each chain gets its own pseudo-random pattern, 256 bits longer than the longest chain.
+The pattern is driven on ``scan_in`` at the falling edge, and ``scan_out`` is sampled at the same edge.
+A chain passes when its pattern comes out complete, with no wrong or unknown bit, after exactly its traced length and at no other delay.
+
+Make targets
+~~~~~~~~~~~~
+
+``CHECK_STAGE`` selects the database whose netlist is simulated. It is ``place`` by default and ``final`` once the level is routed.
+Output goes to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Passes when
+   * - ``four-state``
+     - the RTL, synthesized and layout netlists of both levels
+     - each passes
+   * - ``four-state-bad``
+     - the partition RTL with ``det_rst_n`` never asserted
+     - the run fails on ``det_busy``
+   * - ``scan-shift-detector``
+     - the four chains of the partition
+     - every chain passes
+   * - ``scan-shift-top``
+     - the five chains of the top, through the four partition netlists
+     - every chain passes
+   * - ``scan-shift-bad``
+     - a copy of the partition netlist with one register of chain 1 bypassed
+     - chain 1 fails and chains 0, 2 and 3 pass
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - View
+     - Result
+     - Run time
+   * - four-state, ``sdl_detector``
+     - RTL, synthesized, placed and routed netlists
+     - pass
+     - 1 to 6 s each
+   * - four-state, ``sdl_top``
+     - RTL, synthesized and placed netlists
+     - pass
+     - 1 to 18 s each
+   * - ``four-state-bad``
+     - RTL
+     - fails on ``det_busy`` and ``det_error`` as intended
+     - 1 s
+   * - scan shift, ``sdl_detector``
+     - placed and routed
+     - pass, chains of 802, 802, 802 and 799 registers
+     - 45 s each
+   * - ``scan-shift-bad``
+     - placed copy
+     - chain 1 fails, and its pattern appears after 801 shifts instead of 802
+     - 45 s
+   * - scan shift, ``sdl_top``
+     - placed
+     - fail on chains 0 to 3, pass on chain 4 (402 registers)
+     - 18 min
+
+Chains 0 to 3 of the placed top fail in the netlist written from the database.
+After stitching, the net from each ``scan_out[k]`` pin of ``u_detector3`` to the first top register still has the name of the top's port ``scan_out[k]``, and ``write_verilog`` writes that name as the port bit.
+The netlist therefore shorts the partition output to the port, and the trace finds a fork there. With those four nets renamed in a scratch copy all five chains passed (3,925, 3,925, 3,925, 3,911 and 402 registers), so the database's chains are whole and the fault is in the net naming of the stitch step.
+The routed top has not been simulated yet.

@@ -1,0 +1,69 @@
+CHECKS_BUILD := build/checks
+CHECK_NETLISTS := $(CHECKS_BUILD)/netlists
+FOUR_STATE := $(PYTHON) scripts/four_state.py
+SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py
+
+# layout netlists come from the placed databases until the routed ones exist
+CHECK_STAGE ?= place
+DETECTOR_LAYOUT := $(CHECK_NETLISTS)/$(DETECTOR)_$(CHECK_STAGE).v
+TOP_LAYOUT := $(CHECK_NETLISTS)/$(TOP)_$(CHECK_STAGE).v
+
+.PHONY: four-state four-state-rtl-detector four-state-rtl-top four-state-synth-detector \
+	four-state-synth-top four-state-layout-detector four-state-layout-top four-state-bad \
+	scan-shift scan-shift-detector scan-shift-top scan-shift-bad
+
+four-state: four-state-rtl-detector four-state-rtl-top four-state-synth-detector \
+	four-state-synth-top four-state-layout-detector four-state-layout-top
+scan-shift: scan-shift-detector scan-shift-top
+
+# layout netlists
+$(DETECTOR_LAYOUT): $(DETECTOR_BUILD)/$(CHECK_STAGE).odb $(DETECTOR_LIBS)
+	env MACRO_LIBS="$(DETECTOR_LIBS)" $(SCAN_SHIFT) write $< $@
+
+$(TOP_LAYOUT): $(TOP_BUILD)/$(CHECK_STAGE).odb $(PARTITION_VIEWS)/sdl_detector_slow.lib
+	env MACRO_LIBS="$(call macro_libs,$(TOP_MACROS),$(MACRO_CORNER_SLOW)) $(PARTITION_VIEWS)/sdl_detector_slow.lib" \
+		$(SCAN_SHIFT) write $< $@
+
+# four-state reset
+four-state-rtl-detector:
+	$(FOUR_STATE) --level $(DETECTOR) --out $(CHECKS_BUILD)/four_state/$(DETECTOR)_rtl
+
+four-state-rtl-top:
+	$(FOUR_STATE) --level $(TOP) --out $(CHECKS_BUILD)/four_state/$(TOP)_rtl
+
+four-state-synth-detector: $(DETECTOR_BUILD)/synth.v
+	$(FOUR_STATE) --level $(DETECTOR) --netlist $< --out $(CHECKS_BUILD)/four_state/$(DETECTOR)_synth
+
+four-state-synth-top: $(TOP_BUILD)/synth.v $(DETECTOR_BUILD)/synth.v
+	$(FOUR_STATE) --level $(TOP) --netlist $^ --out $(CHECKS_BUILD)/four_state/$(TOP)_synth
+
+four-state-layout-detector: $(DETECTOR_LAYOUT)
+	$(FOUR_STATE) --level $(DETECTOR) --netlist $< --out $(CHECKS_BUILD)/four_state/$(DETECTOR)_$(CHECK_STAGE)
+
+four-state-layout-top: $(TOP_LAYOUT) $(DETECTOR_LAYOUT)
+	$(FOUR_STATE) --level $(TOP) --netlist $^ --out $(CHECKS_BUILD)/four_state/$(TOP)_$(CHECK_STAGE)
+
+# the partition with its reset never asserted must fail on its status outputs
+four-state-bad:
+	mkdir -p $(CHECKS_BUILD)/four_state
+	$(FOUR_STATE) --level $(DETECTOR) --skip-reset det_rst_n --out $(CHECKS_BUILD)/four_state/bad \
+		> $(CHECKS_BUILD)/four_state/bad.log; \
+		status=$$?; cat $(CHECKS_BUILD)/four_state/bad.log; \
+		test $$status -eq 1 && grep -q "^FAIL det_busy:" $(CHECKS_BUILD)/four_state/bad.log
+
+# scan shift
+scan-shift-detector: $(DETECTOR_LAYOUT)
+	$(SCAN_SHIFT) run --level $(DETECTOR) --netlist $< --out $(CHECKS_BUILD)/scan_shift/$(DETECTOR)_$(CHECK_STAGE)
+
+scan-shift-top: $(TOP_LAYOUT) $(DETECTOR_LAYOUT)
+	$(SCAN_SHIFT) run --level $(TOP) --netlist $(TOP_LAYOUT) --partition $(DETECTOR_LAYOUT) \
+		--out $(CHECKS_BUILD)/scan_shift/$(TOP)_$(CHECK_STAGE)
+
+# a copy with one register of chain 1 bypassed must fail on that chain alone
+scan-shift-bad: $(DETECTOR_LAYOUT)
+	mkdir -p $(CHECKS_BUILD)/scan_shift
+	$(SCAN_SHIFT) run --level $(DETECTOR) --netlist $< --cut-chain 1 --out $(CHECKS_BUILD)/scan_shift/bad \
+		> $(CHECKS_BUILD)/scan_shift/bad.log; \
+		status=$$?; cat $(CHECKS_BUILD)/scan_shift/bad.log; \
+		test $$status -eq 1 && grep -q "^FAIL chain 1:" $(CHECKS_BUILD)/scan_shift/bad.log && \
+		! grep -q "^FAIL chain [023]:" $(CHECKS_BUILD)/scan_shift/bad.log
