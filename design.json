@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=apb",
       "+test=streams",
-      "+test=clustered"
+      "+test=clustered",
+      "+test=detail"
     ],
     "timescale": "1ns/1ps"
   },

@@ -56,7 +56,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate",
+      "+test=resets",
+      "+test=apb",
+      "+test=streams",
+      "+test=clustered",
+      "+test=detail"
     ],
     "timescale": "1ns/1ps"
   },

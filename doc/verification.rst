@@ -29,6 +29,14 @@ Where the interface lets the order between channels decide the outcome, the mode
      - Random pauses, one line of skew, the pause after plane 1 of column 0, every stream error, a misplaced load ``tlast`` and drain backpressure.
    * - ``test=clustered``
      - A clustered load with one line of skew (nothing dropped, tile within budget) and the model-checking cases of the linker.
+   * - ``test=detail``
+     - A round 0 tile with ``SCORE_SHIFT`` 1 and dim spots, one a cell, so that the low score bits reach the table, and pairs of neighbouring spots one apart in filtered value across bit 8.
+
+The partition also has a bench of its own, ``tb/sdl_detector_tb.sv``, which drives ``pix_``, ``cfg_`` and ``cand_ready`` directly with random backpressure and checks every candidate word, ``det_busy`` and ``det_error`` against the model (``model/detector_cases.py``).
+It writes all sixteen configuration addresses, 14 and 15 included, and its runs are ``test=texture`` (dense texture with saturating spots), ``test=errors`` (every stream error, a ``tuser`` in each state, an exact queue overflow and resets with candidates queued) and ``test=sweep`` (coefficient, shift and threshold extremes).
+It counts for the partition's mutants and coverage as an extra bench.
+
+Mutants that no legal input can reach are listed here with the reason. A write-back enabled on the first column of a tile lands in the word of column 255, whose contents are shifted out before any line that a candidate uses. A read enable held high on a raw bank puts write-through data on pins that no beat selects. A bank read in an idle cycle re-reads a word that has not been written since.
 
 The bench cannot see inside the design, so the eight-cycle bound of the bucket loop is held by assertions in the linker RTL instead (one access per bank per cycle, no shared block cell in flight, every write-back seven cycles after the port register).
 

@@ -5,6 +5,7 @@ import random
 import sys
 from pathlib import Path
 
+import detector_cases
 import sdl_model as m
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -18,6 +19,7 @@ KERNELS = {
     "uneven": ((40, 24, 4), (-48, 16, 8), (-40, 12, 8), (40, 24, 4), 6, 8),
     "large": ((300, 200, 50), (-400, 100, 100), (-400, 100, 100), (300, 200, 50), 10, 10),
     "extreme": ((511, -7, 3), (-510, 255, 0), (-512, 256, 0), (256, 127, 1), 9, 10),
+    "fine": ((24, 16, 4), (-32, 8, 8), (-32, 8, 8), (24, 16, 4), 0, 11),
 }
 
 # configuration operations read by the bench
@@ -527,16 +529,20 @@ def tie_matrix(tile):
         tile.spot(k % 4, x, y, 1, 5000 + 211 * k)
 
 
-def near_plateaus(tile, channel, row, x, levels=(5000,)):
-    """Pairs of spots whose filtered values differ by one, along x, y and plane, each way round.
+AXES = {"x": (1, 0, 0), "y": (0, 1, 0), "plane": (0, 0, 1)}
+DIAGONALS = {"x and y": (1, 1, 0), "y and plane": (0, 1, 1), "back x and y": (-1, 1, 0)}
+CORNERS = {"x, y and plane": (1, 1, 1), "x, y and back plane": (1, 1, -1)}
+
+
+def near_plateaus(tile, channel, row, x, levels=(5000,), steps=AXES):
+    """Pairs of spots whose filtered values differ by one, one step apart, each way round.
 
     A neighbour off by one in any bit of the comparison adds or removes a candidate.
     """
-    steps = {"x": (1, 0, 0), "y": (0, 1, 0), "plane": (0, 0, 1)}
     stream = tile.streams[channel]
     for (axis, (sx, sy, sp)), later_larger, level in itertools.product(steps.items(), (False, True), levels):
-        first = tile.spot(channel, x, row, 0, level, table=False)
-        second = tile.spot(channel, x + sx, row + sy, sp, level, table=False)
+        first = tile.spot(channel, x, row, max(0, -sp), level, table=False)
+        second = tile.spot(channel, x + sx, row + sy, max(0, -sp) + sp, level, table=False)
         base = m.image([], tile.background, stream.noise_seed, stream.noise_mask)[row - 6:row + 8, x - 6:x + 8]
         tries = ((a, b) for a in range(level, level + 16) for b in sorted(range(a * 4 // 5, a * 6 // 5), key=lambda b: abs(b - a)))
         for first.amplitude, second.amplitude in tries:
@@ -674,6 +680,24 @@ def streams():
     return tile.build()
 
 
+def detail():
+    """Dim spots, one in each cell, so that every score reaches the table, and neighbours one apart across bit 8."""
+    tile = Tile("detail", 0, 59, "fine", 0, 1, (6, 7, 8, 9), (3, -2), background=100, noise_mask=3)
+    for cy in range(1, 27):
+        for cx in range(1, 31):
+            x, y = cx * 8 + tile.random.randrange(8), cy * 8 + tile.random.randrange(8)
+            if not reachable(tile, x, y):
+                continue
+            shape = tile.random.choice((m.POINT, m.ROUND))
+            plane_shape = tile.random.choice((m.SINGLE, m.SPREAD))
+            tile.spot((cx + 2 * cy) % 4, x, y, tile.random.randrange(3), tile.random.randint(20, 170), shape, plane_shape,
+                      required=False)
+    for channel in range(4):
+        near_plateaus(tile, channel, 222 + 8 * channel, 8, (560, 640), DIAGONALS)
+        near_plateaus(tile, channel, 222 + 8 * channel, 138, (560, 640), CORNERS)
+    return tile.build()
+
+
 def resets_final():
     tile = Tile("resets_final", 0, 61, "large", 1, 2, (110, 120, 130, 140), (1, 2), background=2500, noise_mask=63)
     for _ in range(3000):
@@ -708,13 +732,16 @@ def main():
     folder = Path(parser.parse_args().out)
     folder.mkdir(parents=True, exist_ok=True)
     tiles = [workload(), rate("rate_40", 1, 40, 41, "B"), rate("rate_48", 2, 48, 43, "A"), clustered(), streams(),
-             resets_final(), resets_abort()]
+             resets_final(), resets_abort(), detail()]
     for tile in tiles:
         tile.write(folder)
         if tile.outcome is not None:
             s = tile.status()
             print(f"{tile.name}: {s[6]} candidates, matched {s[0]}, inserted {s[1]}, dropped {s[2]}, overflow {s[3]}, "
                   f"order-dependent groups {s[7]}", file=sys.stderr)
+    for segment in detector_cases.segments():
+        count, errors = segment.write(folder)
+        print(f"{segment.name}: {count} candidates, errors {errors}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -111,12 +111,15 @@ module sdl_link_hazard (
   assign select_block_x = stage_block_x[7][4:0];
   assign select_block_y = stage_block_y[7][4:0];
 
-  // checks, sampled at the clock edge, where an unknown value before reset passes
-  always @(posedge clk) begin
-    // no candidate between its first read and its write-back shares a cell with the one entering
-    assert ((enter && (|(stage_valid[7:1] & meets))) !== 1'b1);
-    // the compare units serve one candidate at a time
-    assert ((stage_valid[4] && stage_valid[6]) !== 1'b1);
+  // checked at the falling edge and out of reset, because a netlist run
+  // starts from random state that only the first rising edge clears
+  always @(negedge clk) begin
+    if (rst_n) begin
+      // no candidate between its first read and its write-back shares a cell with the one entering
+      assert ((enter && (|(stage_valid[7:1] & meets))) !== 1'b1);
+      // the compare units serve one candidate at a time
+      assert ((stage_valid[4] && stage_valid[6]) !== 1'b1);
+    end
   end
 
 endmodule

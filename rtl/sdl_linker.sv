@@ -310,12 +310,15 @@ module sdl_linker (
     end
   end
 
-  // sampled at the clock edge, where an unknown value before reset passes
-  always @(posedge clk) begin
-    // at most one access to a bank in a cycle
-    assert ((|shared_bank) !== 1'b1);
-    // every write-back, or overflow, seven cycles after the port register
-    assert (((write_valid || overflow) ^ entered[7]) !== 1'b1);
+  // checked at the falling edge and out of reset, because a netlist run
+  // starts from random state that only the first rising edge clears
+  always @(negedge clk) begin
+    if (rst_n) begin
+      // at most one access to a bank in a cycle
+      assert ((|shared_bank) !== 1'b1);
+      // every write-back, or overflow, seven cycles after the port register
+      assert (((write_valid || overflow) ^ entered[7]) !== 1'b1);
+    end
   end
 
 endmodule

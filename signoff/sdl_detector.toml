@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_en", "scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis"
+
+[[extra_bench]]
+top = "sdl_detector_tb"
+files = ["tb/sdl_detector_tb.sv"]
+plusargs = ["+test=texture", "+test=errors", "+test=sweep"]
+timescale = "1ns/1ps"

@@ -1170,6 +1170,11 @@ module sdl_top_tb;
     run_case("streams");
   endtask
 
+  task automatic test_detail();
+    power_up();
+    run_case("detail");
+  endtask
+
   // resets
 
   task automatic idle_core_reset();
@@ -1606,7 +1611,7 @@ module sdl_top_tb;
     longint limit;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload", "clustered", "streams": limit = 320000;
+      "workload", "clustered", "streams", "detail": limit = 320000;
       "rate": limit = 600000;
       "resets": limit = 360000;
       default: limit = 60000;
@@ -1629,6 +1634,7 @@ module sdl_top_tb;
       "rate": test_rate();
       "clustered": test_clustered();
       "streams": test_streams();
+      "detail": test_detail();
       "resets": test_resets();
       "apb": test_apb();
       default: stop_now($sformatf("unknown test %s", test_name));
