@@ -111,10 +111,21 @@ module sdl_link_hazard (
   assign select_block_x = stage_block_x[7][4:0];
   assign select_block_y = stage_block_y[7][4:0];
 
-  // checked at the falling edge and out of reset, because a netlist run
-  // starts from random state that only the first rising edge clears
+  // the checks start after the first reset, because a run on a netlist
+  // starts from random state: that leaves this mark non-zero, and only
+  // the reset clears it (it feeds nothing but the checks)
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= '0;
+    end else begin
+      reset_mark <= reset_mark;
+    end
+  end
+
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 8'd0) begin
       // no candidate between its first read and its write-back shares a cell with the one entering
       assert ((enter && (|(stage_valid[7:1] & meets))) !== 1'b1);
       // the compare units serve one candidate at a time

@@ -310,10 +310,21 @@ module sdl_linker (
     end
   end
 
-  // checked at the falling edge and out of reset, because a netlist run
-  // starts from random state that only the first rising edge clears
+  // the checks start after the first reset, because a run on a netlist
+  // starts from random state: that leaves this mark non-zero, and only
+  // the reset clears it (it feeds nothing but the checks)
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_mark <= '0;
+    end else begin
+      reset_mark <= reset_mark;
+    end
+  end
+
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_mark == 8'd0) begin
       // at most one access to a bank in a cycle
       assert ((|shared_bank) !== 1'b1);
       // every write-back, or overflow, seven cycles after the port register
