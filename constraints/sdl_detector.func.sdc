@@ -13,7 +13,6 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # design rules
-# the sram views state their 64 fF output load limit in the wrong unit, so
-# the design carries that limit and the read data pins are held to it
+# the sram read data pins keep the 64 fF load limit of their timing views,
+# which the flow reads from copies that state it in the library's unit
 set_max_fanout 8 [current_design]
-set_max_capacitance 0.064 [current_design]

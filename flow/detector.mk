@@ -1,5 +1,6 @@
 DETECTOR := sdl_detector
 DETECTOR_BUILD := build/$(DETECTOR)
+DETECTOR_VIEWS := $(DETECTOR_BUILD)/views
 DETECTOR_JSON := designs/$(DETECTOR).json
 DETECTOR_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DETECTOR_JSON))
 DETECTOR_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DETECTOR_JSON))
@@ -19,11 +20,14 @@ DETECTOR_ENV = LEVEL=$(DETECTOR) BUILD=$(DETECTOR_BUILD) LEVEL_DIR=$(DETECTOR_DI
 DETECTOR_STAGE_INPUTS := $(call hashes,$(FLOW_COMMON) $(DETECTOR_SETTINGS) $(DETECTOR_SDC)) $(DETECTOR_LIBS)
 
 .PHONY: synth-detector gpl-detector place-detector early-detector check-floorplan-detector \
-	check-placed-detector check-floorplan-detector-bad clean-detector
+	check-placed-detector check-floorplan-detector-bad clean-detector route-detector views-detector \
+	signoff-detector
 
 synth-detector: $(DETECTOR_BUILD)/synth.v
 gpl-detector: check-floorplan-detector
 place-detector: $(DETECTOR_BUILD)/reports/place.rpt check-placed-detector
+route-detector: $(DETECTOR_BUILD)/final.gds $(DETECTOR_BUILD)/reports/final.png
+views-detector: $(DETECTOR_VIEWS)/sdl_detector.lef
 
 # stages
 $(DETECTOR_BUILD)/synth.v: $(call hashes,$(DETECTOR_RTL) $(DETECTOR_JSON) flow/synth.tcl flow/common.mk) $(DETECTOR_LIBS)
@@ -52,6 +56,55 @@ $(DETECTOR_BUILD)/place.odb: $(call hashes,$(DETECTOR_BUILD)/resize.odb flow/dpl
 $(DETECTOR_BUILD)/reports/place.rpt: $(call hashes,$(DETECTOR_BUILD)/place.odb flow/report.tcl) $(DETECTOR_STAGE_INPUTS)
 	$(call run_openroad,$(DETECTOR_ENV) STAGE=place,report,$(DETECTOR_BUILD)/logs/report_place.log)
 
+# clock tree to gds
+# these stages repair and report at the slow and the fast corner
+DETECTOR_LIBS_FAST := $(call macro_libs,$(DETECTOR_MACROS),$(MACRO_CORNER_FAST))
+DETECTOR_LIBS_TYP := $(call macro_libs,$(DETECTOR_MACROS),$(MACRO_CORNER_TYP))
+DETECTOR_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+DETECTOR_CORNERS_ENV = $(DETECTOR_ENV) CORNERS="slow fast" RCX_RULES=$(DETECTOR_RCX) \
+	MACRO_LIBS_SLOW="$(DETECTOR_LIBS)" MACRO_LIBS_FAST="$(DETECTOR_LIBS_FAST)"
+DETECTOR_CORNERS_INPUTS := $(DETECTOR_STAGE_INPUTS) $(call hashes,flow/figures.tcl) $(DETECTOR_LIBS_FAST)
+
+$(DETECTOR_BUILD)/cts.odb: $(call hashes,$(DETECTOR_BUILD)/place.odb flow/cts.tcl) $(DETECTOR_CORNERS_INPUTS)
+	$(call run_openroad,$(DETECTOR_CORNERS_ENV),cts,$(DETECTOR_BUILD)/logs/cts.log)
+
+$(DETECTOR_BUILD)/grt.odb: $(call hashes,$(DETECTOR_BUILD)/cts.odb flow/grt.tcl) $(DETECTOR_CORNERS_INPUTS)
+	$(call run_openroad,$(DETECTOR_CORNERS_ENV),grt,$(DETECTOR_BUILD)/logs/grt.log)
+
+$(DETECTOR_BUILD)/drt.odb: $(call hashes,$(DETECTOR_BUILD)/grt.odb flow/drt.tcl) $(DETECTOR_CORNERS_INPUTS)
+	$(call run_openroad,$(DETECTOR_CORNERS_ENV),drt,$(DETECTOR_BUILD)/logs/drt.log)
+
+$(DETECTOR_BUILD)/final.odb: $(call hashes,$(DETECTOR_BUILD)/drt.odb flow/fill.tcl) $(DETECTOR_CORNERS_INPUTS)
+	$(call run_openroad,$(DETECTOR_CORNERS_ENV),fill,$(DETECTOR_BUILD)/logs/fill.log)
+
+$(DETECTOR_BUILD)/final.def $(DETECTOR_BUILD)/final.v $(DETECTOR_BUILD)/final.spef: $(DETECTOR_BUILD)/final.odb ;
+
+# gds from the routed def and the kit's cell and sram layouts
+DETECTOR_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(DETECTOR_MACROS),$(call macro_view,$(macro),gds,.gds))
+
+$(DETECTOR_BUILD)/final.gds: $(call hashes,$(DETECTOR_BUILD)/final.def flow/gds.py)
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DETECTOR_BUILD)/final.def -rd top_name=$(DETECTOR) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(DETECTOR_MACROS))" \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cells="$(DETECTOR_CELL_GDS)" -rd output=$@ \
+		> $(DETECTOR_BUILD)/logs/gds.log 2>&1 || (tail -20 $(DETECTOR_BUILD)/logs/gds.log; false)
+
+$(DETECTOR_BUILD)/reports/final.png: $(call hashes,$(DETECTOR_BUILD)/final.gds flow/layout_image.py)
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd layout=$(DETECTOR_BUILD)/final.gds -rd image=$@ \
+		-rd width=900 -rd height=600
+
+# views for the top, one corner a session
+# the models come from the partition's clock alone, without the port budgets
+# and their driving cells
+detector_view_env = $(DETECTOR_ENV) SDC_FILES= CORNERS=$(1) MACRO_LIBS_SLOW="$(DETECTOR_LIBS)" \
+	MACRO_LIBS_TYP="$(DETECTOR_LIBS_TYP)" MACRO_LIBS_FAST="$(DETECTOR_LIBS_FAST)"
+
+$(DETECTOR_VIEWS)/sdl_detector.lef: $(call hashes,$(DETECTOR_BUILD)/final.odb flow/views.tcl flow/figures.tcl \
+		$(FLOW_COMMON) $(DETECTOR_SETTINGS)) $(DETECTOR_LIBS) $(DETECTOR_LIBS_TYP) $(DETECTOR_LIBS_FAST)
+	$(call run_openroad,$(call detector_view_env,slow),views,$(DETECTOR_BUILD)/logs/views_slow.log)
+	$(call run_openroad,$(call detector_view_env,typ),views,$(DETECTOR_BUILD)/logs/views_typ.log)
+	$(call run_openroad,$(call detector_view_env,fast),views,$(DETECTOR_BUILD)/logs/views_fast.log)
+
 # floorplan and scan targets
 DETECTOR_CHECK = env $(DETECTOR_ENV) openroad -python -no_splash -exit scripts/check_floorplan.py
 
@@ -69,6 +122,10 @@ check-floorplan-detector-bad: $(DETECTOR_BUILD)/gpl.odb
 # constraints and taps before routing
 early-detector: $(DETECTOR_BUILD)/place.odb
 	signoff run signoff/$(DETECTOR).toml -j $(THREADS) --early $< --out build/signoff/det_early
+
+# full sign-off of the routed partition
+signoff-detector: route-detector
+	signoff run signoff/$(DETECTOR).toml -j $(THREADS) --out build/signoff/$(DETECTOR)
 
 clean-detector:
 	rm -rf $(DETECTOR_BUILD) $(HASH_DIR)/$(DETECTOR_BUILD)

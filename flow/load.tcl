@@ -3,10 +3,23 @@ set build $::env(BUILD)
 source $::env(LEVEL_DIR)/settings.tcl
 set_thread_count $::env(THREADS)
 
-# timing views at the slow corner
-read_liberty $::env(CELL_LIB_SLOW)
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+# timing views
+# a stage that names its corners gets each corner's views, the others the
+# slow corner's alone
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set suffix [string toupper $corner]
+    read_liberty -corner $corner $::env(CELL_LIB_$suffix)
+    foreach lib $::env(MACRO_LIBS_$suffix) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_liberty $::env(CELL_LIB_SLOW)
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
 }
 
 proc load_design {name} {

@@ -3,6 +3,7 @@ Runs
 
 Each row is one run of a level's flow, with the database that it reached.
 Timing is at the slow corner with 5% derates and the SDC's uncertainty, and before the clock tree it uses ideal clocks and placement parasitics.
+From the clock tree on, clocks are propagated and the hold figure is the worse of the slow and fast corners. Routed runs use extracted parasitics.
 Overflow is the total overflow of a global route of the run's database.
 DRC counts the detailed router's markers, so it stays empty until a level is routed.
 Area is the standard cell area.
@@ -73,6 +74,42 @@ Area is the standard cell area.
      - 0
      -
      - 517,387
+   * - `det-07-design-load-limit <det-07-design-load-limit.rst>`_
+     - ``sdl_detector``
+     - detailed placement
+     - 0.099
+     - 0.000
+     - -0.155
+     - 0
+     -
+     - 491,144
+   * - `det-08-clock-tree <det-08-clock-tree.rst>`_
+     - ``sdl_detector``
+     - clock tree and repair
+     - 0.316
+     - 0.000
+     - 0.045
+     -
+     -
+     - 517,135
+   * - `det-09-first-route <det-09-first-route.rst>`_
+     - ``sdl_detector``
+     - GDS, failed hold and antennas
+     - 1.004
+     - 0.000
+     - -0.057
+     - 0
+     - 0
+     - 519,430
+   * - `det-10-routed <det-10-routed.rst>`_
+     - ``sdl_detector``
+     - GDS, SIGNOFF PASS
+     - 0.836
+     - 0.000
+     - 0.021
+     - 0
+     - 0
+     - 518,755
    * - `top-01-placed-trial <top-01-placed-trial.rst>`_
      - ``sdl_top``
      - detailed placement, without the linker

@@ -43,10 +43,6 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
-[[timing.macro_pin]]
-name = ["*u_macro/A_DOUT"]
-reason = "the SRAM views give their 64 fF output limit in farads under a pF unit, so the SDC carries it"
-
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[14]", "cfg_wdata[15]"]
