@@ -8,13 +8,16 @@ TOP_SDC := constraints/$(TOP).func.sdc flow/top/test_inputs.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 
 # partition views
-# Until the partition is routed its views come from its placed database. Set
-# PARTITION_DB to an earlier database of the partition to start sooner.
-PARTITION_DB ?= $(DETECTOR_BUILD)/place.odb
+# The top reads the routed partition's own views. To start before they exist,
+# set PARTITION_VIEWS=$(TOP_BUILD)/views, and flow/top/abstract.tcl writes
+# estimates from the partition database PARTITION_DB.
+PARTITION_VIEWS ?= $(DETECTOR_VIEWS)
+PARTITION_DB ?= $(DETECTOR_BUILD)/final.odb
+PARTITION_GDS ?= $(DETECTOR_BUILD)/final.gds
 PARTITION_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-PARTITION_VIEWS := $(TOP_BUILD)/views
 PARTITION_LEF := $(PARTITION_VIEWS)/sdl_detector.lef
 PARTITION_LIBS := $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/sdl_detector_$(corner).lib)
+ABSTRACT_VIEWS := $(TOP_BUILD)/views
 
 TOP_ENV = LEVEL=$(TOP) BUILD=$(TOP_BUILD) LEVEL_DIR=flow/top PERIOD_NS=$(TOP_PERIOD_NS) \
 	MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
@@ -28,27 +31,28 @@ TOP_SYNTH_ENV = LEVEL=$(TOP) BUILD=$(TOP_BUILD) RTL_FILES="$(TOP_RTL)" PERIOD_NS
 TOP_KIT_LIBS := $(foreach corner,$(MACRO_CORNER_SLOW) $(MACRO_CORNER_TYP) $(MACRO_CORNER_FAST),\
 	$(call macro_libs,$(PARTITION_MACROS),$(corner)))
 
-view_env = PARTITION_DB=$(PARTITION_DB) VIEWS=$(PARTITION_VIEWS) PERIOD_NS=$(TOP_PERIOD_NS) CORNER=$(1) \
+view_env = PARTITION_DB=$(PARTITION_DB) VIEWS=$(ABSTRACT_VIEWS) PERIOD_NS=$(TOP_PERIOD_NS) CORNER=$(1) \
 	VIEW_LIBS="$(2) $(call macro_libs,$(PARTITION_MACROS),$(3))"
 
 # every OpenROAD stage reads these
 TOP_STAGE_INPUTS := $(call hashes,$(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(PARTITION_LEF) \
 	$(PARTITION_VIEWS)/sdl_detector_slow.lib)
 
-.PHONY: synth-top views-top place-top early-top clean-top
+.PHONY: synth-top views-top place-top route-top signoff-top early-top clean-top
 
 synth-top: $(TOP_BUILD)/synth.v
 views-top: $(PARTITION_LEF)
 place-top: $(TOP_BUILD)/reports/place.rpt $(TOP_BUILD)/reports/place.png
+route-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png
 
 # partition abstract and timing models, one corner a session
-$(PARTITION_LEF): $(call hashes,$(PARTITION_DB) flow/top/abstract.tcl) $(TOP_KIT_LIBS)
-	mkdir -p $(PARTITION_VIEWS)
+$(ABSTRACT_VIEWS)/sdl_detector.lef: $(call hashes,$(PARTITION_DB) flow/top/abstract.tcl) $(TOP_KIT_LIBS)
+	mkdir -p $(ABSTRACT_VIEWS)
 	$(call run_openroad,$(call view_env,slow,$(CELL_LIB_SLOW),$(MACRO_CORNER_SLOW)),top/abstract,$(TOP_BUILD)/logs/views_slow.log)
 	$(call run_openroad,$(call view_env,typ,$(CELL_LIB_TYP),$(MACRO_CORNER_TYP)),top/abstract,$(TOP_BUILD)/logs/views_typ.log)
 	$(call run_openroad,$(call view_env,fast,$(CELL_LIB_FAST),$(MACRO_CORNER_FAST)),top/abstract,$(TOP_BUILD)/logs/views_fast.log)
 
-$(PARTITION_LIBS): $(PARTITION_LEF) ;
+$(foreach corner,slow typ fast,$(ABSTRACT_VIEWS)/sdl_detector_$(corner).lib): $(ABSTRACT_VIEWS)/sdl_detector.lef ;
 
 # stages
 $(TOP_BUILD)/synth.v: $(call hashes,$(TOP_RTL) $(TOP_JSON) flow/top/synth.tcl flow/common.mk) $(TOP_KIT_LIBS)
@@ -61,7 +65,7 @@ $(TOP_BUILD)/scan.odb: $(call hashes,$(TOP_BUILD)/synth.v $(TOP_BUILD)/synchroni
 	$(call run_openroad,$(TOP_ENV),top/scan,$(TOP_BUILD)/logs/scan.log)
 
 $(TOP_BUILD)/floorplan.odb: $(call hashes,$(TOP_BUILD)/scan.odb flow/floorplan.tcl flow/top/floorplan.tcl \
-		flow/top/macros.tcl flow/top/clock_root.tcl flow/top/pins.tcl) $(TOP_STAGE_INPUTS)
+		flow/top/macros.tcl flow/top/clock_root.tcl flow/top/capture.tcl flow/top/pins.tcl) $(TOP_STAGE_INPUTS)
 	$(call run_openroad,$(TOP_ENV),floorplan,$(TOP_BUILD)/logs/floorplan.log)
 
 $(TOP_BUILD)/pdn.odb: $(call hashes,$(TOP_BUILD)/floorplan.odb flow/pdn.tcl flow/top/pdn.tcl) $(TOP_STAGE_INPUTS)
@@ -82,6 +86,50 @@ $(TOP_BUILD)/reports/place.rpt: $(call hashes,$(TOP_BUILD)/place.odb flow/top/re
 $(TOP_BUILD)/reports/place.png: $(call hashes,$(TOP_BUILD)/place.odb flow/top/image.tcl) $(TOP_STAGE_INPUTS)
 	env $(TOP_ENV) STAGE=place QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash \
 		flow/top/image.tcl > $(TOP_BUILD)/logs/image_place.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/image_place.log; false)
+
+# clock tree to gds
+# these stages repair and report at the slow and the fast corner
+TOP_LIBS_FAST := $(call macro_libs,$(TOP_MACROS),$(MACRO_CORNER_FAST))
+TOP_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+TOP_CORNERS_ENV = $(TOP_ENV) CORNERS="slow fast" RCX_RULES=$(TOP_RCX) \
+	MACRO_LIBS_SLOW="$(call macro_libs,$(TOP_MACROS),$(MACRO_CORNER_SLOW)) $(PARTITION_VIEWS)/sdl_detector_slow.lib" \
+	MACRO_LIBS_FAST="$(TOP_LIBS_FAST) $(PARTITION_VIEWS)/sdl_detector_fast.lib"
+TOP_CORNERS_INPUTS := $(TOP_STAGE_INPUTS) $(TOP_LIBS_FAST) \
+	$(call hashes,flow/figures.tcl flow/top/clock.tcl $(PARTITION_VIEWS)/sdl_detector_fast.lib)
+
+$(TOP_BUILD)/cts.odb: $(call hashes,$(TOP_BUILD)/place.odb flow/top/cts.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV),top/cts,$(TOP_BUILD)/logs/cts.log)
+
+$(TOP_BUILD)/grt.odb: $(call hashes,$(TOP_BUILD)/cts.odb flow/top/grt.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV),top/grt,$(TOP_BUILD)/logs/grt.log)
+
+$(TOP_BUILD)/drt.odb: $(call hashes,$(TOP_BUILD)/grt.odb flow/drt.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV),drt,$(TOP_BUILD)/logs/drt.log)
+
+$(TOP_BUILD)/final.odb: $(call hashes,$(TOP_BUILD)/drt.odb flow/top/final.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV),top/final,$(TOP_BUILD)/logs/final.log)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+
+# gds from the routed def, the kit's cell and sram layouts and the
+# partition's own gds
+TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) $(PARTITION_GDS)
+
+$(TOP_BUILD)/final.gds: $(call hashes,$(TOP_BUILD)/final.def flow/gds.py $(PARTITION_GDS))
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP_BUILD)/final.def -rd top_name=$(TOP) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cells="$(TOP_CELL_GDS)" -rd output=$@ \
+		> $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; false)
+
+$(TOP_BUILD)/reports/final.png: $(call hashes,$(TOP_BUILD)/final.gds flow/layout_image.py)
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd layout=$(TOP_BUILD)/final.gds -rd image=$@ \
+		-rd width=900 -rd height=640
+
+# full sign-off of the routed top, after the partition's own
+signoff-top: route-top
+	signoff validate signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
 
 # constraints before routing, on the synthesized netlist
 early-top: $(TOP_BUILD)/synth.v $(PARTITION_LIBS)

@@ -119,3 +119,12 @@ Area is the standard cell area.
      - 0
      -
      - 103,902
+   * - `top-02-linker-placed <top-02-linker-placed.rst>`_
+     - ``sdl_top``
+     - detailed placement
+     - 0.756
+     - 0.000
+     - -0.368
+     - 0
+     -
+     - 357,257

@@ -14,9 +14,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "sdl_detector"
-lef = "build/sdl_top/views/sdl_detector.lef"
+lef = "build/sdl_detector/views/sdl_detector.lef"
 gds = "build/sdl_detector/final.gds"
-lib = { slow = "build/sdl_top/views/sdl_detector_slow.lib", typical = "build/sdl_top/views/sdl_detector_typ.lib", fast = "build/sdl_top/views/sdl_detector_fast.lib" }
+lib = { slow = "build/sdl_detector/views/sdl_detector_slow.lib", typical = "build/sdl_detector/views/sdl_detector_typ.lib", fast = "build/sdl_detector/views/sdl_detector_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -48,19 +48,29 @@ if {[llength $gates] != 5} {
   error "expected five root clock gates, found [llength $gates]"
 }
 
+# root buffer
+# The clock port's net ends on one buffer just above the gates, so that the
+# tree branches in the gap. Left to branch at the south pin, the tree put its
+# balancing delay cells in the channel, which has too few sites for them.
+set port_net [[$block findBTerm clk_core] getNet]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set root_buffer [odb::dbInst_create $block [$db findMaster $cts_root_buffer] u_clock_root]
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm X] connect $root_net
+place_on_row $root_buffer $root_x [expr {$root_y + 2 * $offset_y}]
+lappend gates $root_buffer
+
 # gap region
-# The APB block's registers and those at the north partitions' ports must lie
-# in the gap, where the APB channel and the north port segments meet. Their
-# logic, which synthesis leaves without unit names, follows them.
+# The registers at the north partitions' ports must lie in the gap, where the
+# north port segments meet the linker strip. The APB block is left out, so
+# that it lies beside the shadow registers that take its words. Held in the
+# gap, it spilled into the strip and overflowed the global route there.
 set members {}
-foreach inst [$block getInsts] {
-  if {[string match u_apb_regs.* [$inst getName]]} {
-    lappend members $inst
-  }
-}
-if {![llength $members]} {
-  error "no registers of u_apb_regs for the gap region"
-}
 foreach inst $partitions {
   if {![regexp {u_detector[01]$} [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -74,6 +84,9 @@ foreach inst $partitions {
       }
     }
   }
+}
+if {![llength $members]} {
+  error "no registers at the north partitions' ports for the gap region"
 }
 set members [lsort -unique $members]
 

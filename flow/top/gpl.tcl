@@ -31,6 +31,13 @@ foreach inst [$region getRegionInsts] {
 }
 puts "gap region: $moved of [llength [$region getRegionInsts]] members moved into the gap"
 
+# tie cells
+# Each constant pin gets a tie cell of its own beside it. Synthesis leaves one
+# tie cell for a whole unit, whose net then spans the strip, and repair
+# leaves constant nets alone.
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # scan chains by location
 source $::env(LEVEL_DIR)/stitch.tcl
 

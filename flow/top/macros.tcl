@@ -94,9 +94,11 @@ foreach inst [concat $partitions $banks] {
 close $file
 
 # keep-outs
-# Rows are cut under every macro and its halo, and placement is blocked in
-# the banks' halo to leave room for their pin escapes.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut under every macro with a narrow halo, and placement is
+# blocked in the banks' full halo to leave room for their pin escapes. The
+# narrow halo leaves 26 um of rows in the channels, where the clock trunk's
+# largest buffer is 12 um wide.
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 foreach box $bank_boxes {
   lassign $box left bottom right top
   create_blockage -region [list [expr {max($core_left, $left - $macro_halo)}] \
@@ -113,3 +115,4 @@ foreach y [list $core_bottom $north_y] {
 }
 
 source $::env(LEVEL_DIR)/clock_root.tcl
+source $::env(LEVEL_DIR)/capture.tcl

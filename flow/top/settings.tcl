@@ -9,6 +9,7 @@ set band_height 390.0
 set gap_width 330.0
 set bank_clearance 5.0
 set macro_halo 10.0
+set row_halo 2.0
 set min_end_strip 100.0
 set pin_layers_across {Metal2 Metal4}
 set pin_layers_along {Metal3 Metal5}
@@ -28,4 +29,39 @@ set sram_strap_pitch 10.0
 # placement and routing
 set place_density 0.60
 set signal_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The linker strip is the only way east and west between the partition rows,
+# so the top keeps more of Metal2 and Metal3 than the partition does.
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# clock tree
+# The trunk from the south pin to the root in the gap is 1.37 mm long, and
+# buffers every 200 um keep it to seven stages.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_max_fanout 8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set trunk_levels 3
+set partition_delay_buffer sg13g2_buf_8
+set partition_delay_step 0.1
+set sram_clock_lead 0.05
+set flat_latency_limit 5.1
+set flat_skew_limit 0.8
+
+# timing repair
+set hold_margin 0.03
+
+# routing
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# extraction
+# the kit's rules are nominal, and its other rule sets lie about 12% either
+# side in capacitance
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# fill
+# decap cells are left out because they break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

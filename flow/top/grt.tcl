@@ -1,0 +1,94 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/figures.tcl
+source $::env(LEVEL_DIR)/clock.tcl
+load_design cts.odb
+set block [ord::get_db_block]
+set reports $build/reports
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# antenna cells at the partitions' pins
+# The partition's abstract states no antenna areas, so a net across its edge
+# can break the rule in the GDS while check_antennas passes. A diode goes
+# beside each partition input and beside each gate that a partition drives.
+set diode [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+proc add_diode {block master net x y} {
+  set inst [odb::dbInst_create $block $master partition_diode_$::diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [is_sram $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $block $diode $net $x $y
+    } else {
+      foreach sink [$net getITerms] {
+        if {$sink eq $iterm || ![$sink isInputSignal]} continue
+        lassign [[$sink getInst] getLocation] x y
+        add_diode $block $diode $net $x $y
+      }
+    }
+  }
+}
+puts "antenna cells at the partitions' pins: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# global route
+sta::redirect_string_begin
+global_route -congestion_report_file $reports/grt.congestion.rpt -verbose
+set congestion [sta::redirect_string_end]
+puts $congestion
+regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $congestion -> overflow
+
+# repair on the routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# antennas
+# the margin leaves room for the detailed router's longer wires
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file $reports/grt.antenna.rpt
+check_placement -verbose
+
+# figures
+estimate_parasitics -global_routing
+set file [open $reports/grt.rpt w]
+puts $file "stage            grt"
+write_timing_figures $file
+write_clock_figures $file
+write_flat_clock_figures $file $block
+set late [write_top_sram_clock_figures $file $block]
+write_area_figures $file $block
+puts $file [format "%-16s %d" overflow $overflow]
+puts $file [format "%-16s %d" "partition diodes" $diodes]
+close $file
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/grt.setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/grt.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt.drv.rpt
+if {$overflow > 0} {
+  error "global route leaves $overflow overflow"
+}
+if {$late} {
+  error "an sram is clocked after its capture registers"
+}
+
+write_db $build/grt.odb
