@@ -7,7 +7,7 @@ Tables load and drain over 64-bit AXI4-Stream between tiles, and the host config
 
 ![Routed detector partition](runs/det-10-routed.png)
 
-The design is not signed off. The detector partition gives SIGNOFF PASS on its own (run det-10-routed). The top level is placed but not yet routed, and its placed figures predate the linker RTL and are estimates.
+The design is not signed off. The detector partition gives SIGNOFF PASS on its own (run det-10-routed). The top level is placed with the linker on the routed partition's views, but not yet routed.
 
 ## Targets and results
 
@@ -15,13 +15,13 @@ The design is not signed off. The detector partition gives SIGNOFF PASS on its o
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | det-10-routed, commit af0abaa |
 | `clk_core` at the slow corner with 5% OCV, partition | 8.695 ns, setup and hold >= 0 | setup +0.836 ns, hold +0.021 ns (fast corner), extracted | det-10-routed |
-| `clk_core`, top | 8.695 ns | WNS +0.297 ns placed without the linker (estimate) | top-01-placed-trial |
+| `clk_core`, top | 8.695 ns | WNS +0.756 ns placed, ideal clocks, no overflow | top-02-linker-placed, commit 945366a |
 | Tile time | at most 205,000 cycles | 200,764 cycles (RTL) | bench `test=workload`, commit 08b46f3 |
 | Linker rate, non-conflicting candidates | one in 3 cycles | 3.000 cycles (RTL) | bench `test=rate`, commit 08b46f3 |
 | Partition utilization | 52% | 50.9% routed | det-10-routed |
 | Partition static drop | 2.0% | 0.08% at the workload's 57.6 mW | det-10-routed |
 | Top static drop | 1.0% | not yet measured with the partitions' current | |
-| Plain channels | at most 30 um | 29.76 um in the floorplan | top-01-placed-trial |
+| Plain channels | at most 30 um | 29.76 um in the floorplan | top-02-linker-placed |
 | Clock insertion delay, skew (flat) | 5.1 ns, 0.8 ns | partition alone 1.433 ns and 0.216 ns; flat not yet measured | det-10-routed |
 | Idle power | at most 15% of full load | not yet measured | |
 | Mutants caught | 85% overall, 70% control | partition 30/30 and 18/20, top 30/30 and 19/20 | `make ci`, commit f57336b |
