@@ -124,3 +124,8 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - medium
      - Cycle 4 is reserved as well, so the allowed gaps are 3, 6 and 8 or more.
      - Bucket pipeline model (``bucket_rate`` reproduces the first rule). Bench ``test=rate`` (``FIGURE candidate_interval``).
+   * - 23
+     - With the APB block held in the gap region, legalization left half its registers outside the gap and its wiring crossed the strip beside the gap many times, giving 29,601 global-route overflow.
+     - medium
+     - The gap region keeps only the north partitions' port registers, and the APB block is placed beside the shadow registers. This departs from the plan's floorplan. APB paths keep 11 ns of their 20 ns inside the top.
+     - Top placement with no overflow on the die or in the gap (run top-02-linker-placed).

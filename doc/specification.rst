@@ -487,6 +487,7 @@ At 1.4:1 the die is 3,799.68 um wide. Two partitions and a 29.76 um channel leav
 The band holds the four linker SRAMs in one row with pins facing south, 4 x 784.48 + 330 = 3,467.92 um including the 330 um gap at the die centre, and the linker strip below them.
 The partitions are placed as ``u_detector0`` north-west (``MX``), ``u_detector1`` north-east (``R180``), ``u_detector2`` south-west (``R0``) and ``u_detector3`` south-east (``MY``), so every port segment lies at the die centre.
 The die is larger than the plan's 3,500 x 2,500 um because the partition is.
+The gap holds the clock root with its five gates and the north partitions' port registers. The APB block is placed by the placer beside the shadow registers in the linker strip, because held in the gap it overflowed the strip's routing (run top-02-linker-placed).
 
 Timing budgets
 --------------
