@@ -8,6 +8,7 @@ include flow/common.mk
 include flow/detector.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/crosslevel.mk
 
 model:
 	$(MAKE) -C formal
