@@ -64,6 +64,12 @@ dict for {chain entry} $chains {
   set tail [$block findBTerm scan_out\[$chain\]]
   set old [$tail getNet]
   $tail disconnect
+
+  # A head net that keeps the port's name reads as a second driver of the
+  # port in the written netlist.
+  if {[$old getName] eq [$tail getName]} {
+    $old rename scan_chain${chain}_head
+  }
   if {$old ne $net && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
     set driver [[lindex [$old getITerms] 0] getInst]
     if {[[$driver getMaster] isCore]} {
