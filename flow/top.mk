@@ -106,19 +106,38 @@ $(TOP_BUILD)/grt.odb: $(call hashes,$(TOP_BUILD)/cts.odb flow/top/grt.tcl) $(TOP
 $(TOP_BUILD)/drt.odb: $(call hashes,$(TOP_BUILD)/grt.odb flow/drt.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV),drt,$(TOP_BUILD)/logs/drt.log)
 
-$(TOP_BUILD)/final.odb: $(call hashes,$(TOP_BUILD)/drt.odb flow/top/final.tcl) $(TOP_CORNERS_INPUTS)
+# extraction and repair on the extracted wires, twice, because the first
+# reroute moves some nets again
+$(TOP_BUILD)/drt.spef: $(call hashes,$(TOP_BUILD)/drt.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=drt,extract,$(TOP_BUILD)/logs/extract_drt.log)
+
+$(TOP_BUILD)/repair.odb: $(call hashes,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef flow/eco.tcl flow/top/eco.tcl) \
+		$(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=drt TARGET=repair,eco,$(TOP_BUILD)/logs/repair.log)
+
+$(TOP_BUILD)/repair.spef: $(call hashes,$(TOP_BUILD)/repair.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=repair,extract,$(TOP_BUILD)/logs/extract_repair.log)
+
+$(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.spef flow/eco.tcl flow/top/eco.tcl) \
+		$(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=repair TARGET=eco,eco,$(TOP_BUILD)/logs/eco.log)
+
+$(TOP_BUILD)/final.odb: $(call hashes,$(TOP_BUILD)/eco.odb flow/top/final.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV),top/final,$(TOP_BUILD)/logs/final.log)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
 
 # gds from the routed def, the kit's cell and sram layouts and the
 # partition's own gds
+# the reader takes a relative lef path from the def's folder, and a macro
+# that it misses is placed as if it had no size, so the partition's lef is
+# given in full
 TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) $(PARTITION_GDS)
 
-$(TOP_BUILD)/final.gds: $(call hashes,$(TOP_BUILD)/final.def flow/gds.py $(PARTITION_GDS))
+$(TOP_BUILD)/final.gds: $(call hashes,$(TOP_BUILD)/final.def flow/gds.py $(PARTITION_GDS) $(PARTITION_LEF))
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP_BUILD)/final.def -rd top_name=$(TOP) \
-		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF)" \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(abspath $(PARTITION_LEF))" \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cells="$(TOP_CELL_GDS)" -rd output=$@ \
 		> $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; false)
 

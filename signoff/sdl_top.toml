@@ -6,6 +6,11 @@ synth = "build/sdl_top/synth.v"
 odb = "build/sdl_top/final.odb"
 gds = "build/sdl_top/final.gds"
 
+# the extra rules take the deck past an hour on this die, and a release of
+# over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -72,6 +77,17 @@ scheme = "qualified"
 from = ["u_linker.*"]
 to = ["u_apb_regs.matched_value", "u_apb_regs.inserted_value", "u_apb_regs.dropped_value", "u_apb_regs.overflow_value", "u_apb_regs.dma_error_status"]
 reason = "the linker's counts and DMA error of the last tile, held while the core is idle and taken over by the APB side when the synchronized busy flag falls"
+
+# ports without logic
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field in these read-data bits and the ID register reads 0 in them, so they always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so apb_paddr[1:0] is ignored, and no writable field lies above bit 15"
 
 # scan
 [[inserted]]

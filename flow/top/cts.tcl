@@ -41,12 +41,12 @@ set trunk_y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]]
 set trunk_buffer [[ord::get_db] findMaster $cts_root_buffer]
 set taps {}
 proc grow_trunk {block master net low high level y} {
-  set name linker_trunk_${level}_[llength $::taps]_[expr {$low / 1000}]
-  set buffer [odb::dbInst_create $block $master $name]
+  set name ${level}_[llength $::taps]_[expr {$low / 1000}]
+  set buffer [odb::dbInst_create $block $master linker_trunk_buffer_$name]
   $buffer setLocation [expr {($low + $high) / 2}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block linker_trunk_$name]
   $out setSigType CLOCK
   [$buffer findITerm X] connect $out
   if {$level == 0} {
@@ -99,6 +99,8 @@ proc driver_input {net} {
   }
   error "[$net getName] has no driving buffer"
 }
+set delay_master [[ord::get_db] findMaster $sram_delay_master]
+set dbu [$block getDbUnitsPerMicron]
 foreach sram $srams {
   set counts {}
   foreach register [capture_registers $sram] {
@@ -121,7 +123,38 @@ foreach sram $srams {
     }
     set net [driver_input $net]
   }
-  puts [format "%s/A_CLK on %s, %.3f and %.3f ns ahead" [$sram getName] [$net getName] {*}$leads]
+
+  # A level up the tree can leave the bank 0.4 ns ahead, which widens the flat
+  # skew and takes that time from the bank's address and data inputs. Buffers
+  # go in front of its clock pin for as long as it stays sram_clock_lead ahead.
+  set added 0
+  while 1 {
+    set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]_clock_delay_$added
+    set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+    lassign [$clock_pin getAvgXY] found x y
+    $buffer setLocation [expr {round($x)}] [expr {round($y - $sram_delay_offset * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $clock_pin connect $out
+    estimate_parasitics -placement
+    set delayed [lmap corner $::env(CORNERS) {sram_clock_lead $sram $corner}]
+    if {[tcl::mathfunc::min {*}$delayed] < $sram_clock_lead} {
+      $clock_pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set net $out
+    set leads $delayed
+    incr added
+  }
+  puts [format "%s/A_CLK after %d delay buffers, %.3f and %.3f ns ahead" [$sram getName] $added {*}$leads]
 }
 
 # partition branches
@@ -143,7 +176,7 @@ foreach inst [$block getInsts] {
     set middle [expr {[clock_arrival u_detector$index/clk_core slow] + ($inner_min + $inner_max) / 2}]
     if {$middle >= $target - $partition_delay_step / 2} break
     set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $delay_buffer partition_delay_${index}_$added]
+    set buffer [odb::dbInst_create $block $delay_buffer partition_delay_buffer_${index}_$added]
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

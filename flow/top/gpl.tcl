@@ -31,6 +31,29 @@ foreach inst [$region getRegionInsts] {
 }
 puts "gap region: $moved of [llength [$region getRegionInsts]] members moved into the gap"
 
+# pixel stream stages
+# The placer pulls a stage's valid, user and last registers towards the
+# partition that they feed, up to 1 mm from the stage's data registers, and
+# the clock tree then reaches them over a leaf wire of that length. They go
+# to the middle of their stage's data registers before legalization.
+set stages [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_pixel\d_(?:port|feed))\.out_data} [$inst getName] -> stage]} {
+    dict lappend stages $stage [$inst getLocation]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_pixel\d_(?:port|feed))\.out_(?:valid|user|last)} [$inst getName] -> stage]} continue
+  set points [dict get $stages $stage]
+  set middle [expr {[llength $points] / 2}]
+  set x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $middle]
+  set y [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $middle]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "pixel stream stages: $moved control registers moved to their data registers"
+
 # tie cells
 # Each constant pin gets a tie cell of its own beside it. Synthesis leaves one
 # tie cell for a whole unit, whose net then spans the strip, and repair

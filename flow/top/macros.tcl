@@ -72,13 +72,17 @@ if {[llength $banks] != 4} {
 }
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
 set bank_y [expr {$north_y - $bank_clearance - $bank_height}]
+# A bank is 784.48 um wide, which is no whole number of sites, so each bank
+# away from the gap is rounded outwards. The banks' n-buried layer and n-well
+# reach their edges, and two abutted banks break the kit's NBL.c, NBL.d and
+# NW.b1 rules, so each pair keeps bank_spacing between its banks.
+set gap_west [expr {$site_width * round(($centre_x - $gap_width / 2) / $site_width)}]
+set gap_east [expr {$site_width * round(($centre_x + $gap_width / 2) / $site_width)}]
+set bank_1 [expr {$site_width * floor(($gap_west - $bank_width) / $site_width)}]
+set bank_0 [expr {$site_width * floor(($bank_1 - $bank_spacing - $bank_width) / $site_width)}]
+set bank_3 [expr {$site_width * ceil(($gap_east + $bank_width + $bank_spacing) / $site_width)}]
 set bank_boxes {}
-foreach x [list \
-    [expr {$centre_x - $gap_width / 2 - 2 * $bank_width}] \
-    [expr {$centre_x - $gap_width / 2 - $bank_width}] \
-    [expr {$centre_x + $gap_width / 2}] \
-    [expr {$centre_x + $gap_width / 2 + $bank_width}]] {
-  set x [expr {$site_width * round($x / $site_width)}]
+foreach x [list $bank_0 $bank_1 $gap_east $bank_3] {
   lappend bank_boxes [list $x $bank_y [expr {$x + $bank_width}] [expr {$bank_y + $bank_height}]]
 }
 foreach inst $banks box $bank_boxes {

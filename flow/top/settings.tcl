@@ -8,6 +8,7 @@ set channel_width 30.0
 set band_height 390.0
 set gap_width 330.0
 set bank_clearance 5.0
+set bank_spacing 4.8
 set macro_halo 10.0
 set row_halo 2.0
 set min_end_strip 100.0
@@ -31,7 +32,7 @@ set place_density 0.60
 set signal_layers Metal2-TopMetal1
 # The linker strip is the only way east and west between the partition rows,
 # so the top keeps more of Metal2 and Metal3 than the partition does.
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set layer_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 
 # clock tree
 # The trunk from the south pin to the root in the gap is 1.37 mm long, and
@@ -46,11 +47,25 @@ set trunk_levels 3
 set partition_delay_buffer sg13g2_buf_8
 set partition_delay_step 0.1
 set sram_clock_lead 0.05
+set sram_delay_master sg13g2_buf_1
+set sram_delay_offset 6.0
 set flat_latency_limit 5.1
 set flat_skew_limit 0.8
 
 # timing repair
-set hold_margin 0.03
+# 0.03 ns left hold misses of 20 ps at the fast corner once extracted
+set hold_margin 0.06
+
+# repair on extracted wires
+# Rerouting after repair moves the extracted figures by up to 40 ps either
+# way, and the sram data inputs came out 0.1 ns over their slew limit.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.06
+set eco_slew_margin 20
+set eco_cap_margin 10
+set sram_input_slew 0.45
+set sram_input_buffer sg13g2_buf_4
+set sram_input_offset 12.0
 
 # routing
 set antenna_diode sg13g2_antennanp
