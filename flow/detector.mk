@@ -74,7 +74,15 @@ $(DETECTOR_BUILD)/grt.odb: $(call hashes,$(DETECTOR_BUILD)/cts.odb flow/grt.tcl)
 $(DETECTOR_BUILD)/drt.odb: $(call hashes,$(DETECTOR_BUILD)/grt.odb flow/drt.tcl) $(DETECTOR_CORNERS_INPUTS)
 	$(call run_openroad,$(DETECTOR_CORNERS_ENV),drt,$(DETECTOR_BUILD)/logs/drt.log)
 
-$(DETECTOR_BUILD)/final.odb: $(call hashes,$(DETECTOR_BUILD)/drt.odb flow/fill.tcl) $(DETECTOR_CORNERS_INPUTS)
+# repair on the extracted wires
+$(DETECTOR_BUILD)/drt.spef: $(call hashes,$(DETECTOR_BUILD)/drt.odb flow/extract.tcl) $(DETECTOR_CORNERS_INPUTS)
+	$(call run_openroad,$(DETECTOR_CORNERS_ENV) STAGE=drt,extract,$(DETECTOR_BUILD)/logs/extract_drt.log)
+
+$(DETECTOR_BUILD)/eco.odb: $(call hashes,$(DETECTOR_BUILD)/drt.odb $(DETECTOR_BUILD)/drt.spef flow/eco.tcl) \
+		$(DETECTOR_CORNERS_INPUTS)
+	$(call run_openroad,$(DETECTOR_CORNERS_ENV) SOURCE=drt TARGET=eco,eco,$(DETECTOR_BUILD)/logs/eco.log)
+
+$(DETECTOR_BUILD)/final.odb: $(call hashes,$(DETECTOR_BUILD)/eco.odb flow/fill.tcl) $(DETECTOR_CORNERS_INPUTS)
 	$(call run_openroad,$(DETECTOR_CORNERS_ENV),fill,$(DETECTOR_BUILD)/logs/fill.log)
 
 $(DETECTOR_BUILD)/final.def $(DETECTOR_BUILD)/final.v $(DETECTOR_BUILD)/final.spef: $(DETECTOR_BUILD)/final.odb ;
@@ -125,7 +133,7 @@ early-detector: $(DETECTOR_BUILD)/place.odb
 
 # full sign-off of the routed partition
 signoff-detector: route-detector
-	signoff run signoff/$(DETECTOR).toml -j $(THREADS) --out build/signoff/$(DETECTOR)
+	signoff run signoff/$(DETECTOR).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DETECTOR)
 
 clean-detector:
 	rm -rf $(DETECTOR_BUILD) $(HASH_DIR)/$(DETECTOR_BUILD)

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/figures.tcl
-load_design drt.odb
+load_design eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 

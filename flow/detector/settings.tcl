@@ -6,7 +6,9 @@ set scan_enable_pattern scan_en
 
 # floorplan
 set core_utilization 0.52
-set growth_allowance 0.15
+# the tree, repair and hold buffers added 10.4% to the scan netlist's cell
+# area in the first routed partition
+set growth_allowance 0.10
 set aspect_ratio 1.5
 set core_margin 7.5
 set macro_halo 12.0
@@ -50,6 +52,14 @@ set sram_clock_lead 0.05
 # extraction after routing reads up to 0.06 ns less hold at the sram inputs
 # than the placement estimate did, so repair keeps 0.1 ns in hand
 set hold_margin 0.1
+
+# repair on extracted wires
+# the first routed partitions missed hold by up to 20 ps at the sram inputs
+# of the fast corner, and rerouting after repair moves slack by up to 40 ps
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_slew_margin 20
+set eco_cap_margin 10
 
 # routing
 set antenna_diode sg13g2_antennanp
