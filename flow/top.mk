@@ -148,7 +148,7 @@ $(TOP_BUILD)/reports/final.png: $(call hashes,$(TOP_BUILD)/final.gds flow/layout
 # full sign-off of the routed top, after the partition's own
 signoff-top: route-top
 	signoff validate signoff/$(TOP).toml
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 
 # constraints before routing, on the synthesized netlist
 early-top: $(TOP_BUILD)/synth.v $(PARTITION_LIBS)
