@@ -63,7 +63,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.06
 set eco_slew_margin 20
 set eco_cap_margin 10
-set sram_input_slew 0.45
+set sram_input_slew 0.40
 set sram_input_buffer sg13g2_buf_4
 set sram_input_offset 12.0
 
