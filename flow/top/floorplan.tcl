@@ -18,7 +18,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set end_strip [expr {($core_width - 2 * $partition_width - $channel_width) / 2}]
-set bank_row [expr {4 * $bank_width + $gap_width}]
+set bank_row [expr {4 * $bank_width + 2 * $bank_spacing + $gap_width}]
 
 set file [open $build/reports/floorplan.txt w]
 puts $file [format "partition                   %8.2f x %.2f um" $partition_width $partition_height]
