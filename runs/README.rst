@@ -110,6 +110,15 @@ Area is the standard cell area.
      - 0
      - 0
      - 518,755
+   * - `det-11-utilization <det-11-utilization.rst>`_
+     - ``sdl_detector``
+     - GDS, SIGNOFF PASS
+     - 0.425
+     - 0.000
+     - 0.053
+     - 0
+     - 0
+     - 520,395
    * - `top-01-placed-trial <top-01-placed-trial.rst>`_
      - ``sdl_top``
      - detailed placement, without the linker

@@ -4,19 +4,19 @@ sdl_detector,bench_after_start_ns,1.77626e+06
 sdl_detector,bench_busy_end_ns,1.77578e+06
 sdl_detector,bench_busy_start_ns,29949
 sdl_detector,bench_candidate_interval,3
-sdl_detector,bench_clustered_tile_cycles,202070
+sdl_detector,bench_clustered_tile_cycles,202054
 sdl_detector,bench_idle_end_ns,29705.5
 sdl_detector,bench_idle_start_ns,3617.5
 sdl_detector,bench_tile_cycles,200764
-sdl_detector,cell_area_um2,518755
-sdl_detector,core_area_um2,1.92308e+06
-sdl_detector,die_area_um2,1.96637e+06
+sdl_detector,cell_area_um2,520395
+sdl_detector,core_area_um2,1.87811e+06
+sdl_detector,die_area_um2,1.92091e+06
 sdl_detector,excepted_endpoints,0
 sdl_detector,exceptions,3
-sdl_detector,hold_slack_ns,0.021401
+sdl_detector,hold_slack_ns,0.053336
 sdl_detector,period_ns,8.695
-sdl_detector,power_mw,57.6158
-sdl_detector,setup_slack_ns,0.835826
+sdl_detector,power_mw,57.6868
+sdl_detector,setup_slack_ns,0.424642
 sdl_detector,synth_cells,30071
 sdl_detector,timed_endpoints,16391
-sdl_detector,wire_length_um,1.3028e+06
+sdl_detector,wire_length_um,1.32859e+06
