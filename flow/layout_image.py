@@ -25,6 +25,20 @@ for instance in top.each_inst():
     if instance.cell.name.startswith("RM_"):
         cell.shapes(picture.layer(*outline)).insert(instance.bbox())
 
+# hardened blocks
+# a partition placed in the top shows its own wiring and sram outlines
+for instance in top.each_inst():
+    child = instance.cell
+    if child.name.startswith(("RM_", "sg13g2_")):
+        continue
+    for number, datatype in shown:
+        found = source.find_layer(number, datatype)
+        if found is not None:
+            cell.shapes(picture.layer(number, datatype)).insert(child.shapes(found), instance.cplx_trans)
+    for inner in child.each_inst():
+        if inner.cell.name.startswith("RM_"):
+            cell.shapes(picture.layer(*outline)).insert(inner.bbox().transformed(instance.cplx_trans))
+
 view = pya.LayoutView()
 view.show_layout(picture, True)
 view.max_hier()
