@@ -1,4 +1,5 @@
 source $::env(LEVEL_DIR)/clock.tcl
+source $::env(LEVEL_DIR)/macro_pins.tcl
 
 # clock fanout
 # The builder can leave a branch buffer driving more than the fanout limit.
@@ -83,26 +84,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# sram inputs
-# The four banks share their write data and masks, so each such bit is one
-# net along the whole row, and after every reroute a few bank pins at the far
-# end of its repair buffers came out over their 0.6 ns slew limit. A bank
-# input that the extracted wires give more than sram_input_slew gets a buffer
-# of its own beside the pin.
-set isolated 0
-foreach inst [$block getInsts] {
-  if {![is_sram $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] <= $sram_input_slew} continue
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $sram_input_buffer -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - $sram_input_offset}]] \
-      -buffer_name sram_input_buffer_$isolated -net_name sram_input_$isolated
-    incr isolated
-  }
-}
-puts "sram inputs with a buffer of their own: $isolated"
-dict set figures "sram inputs" $isolated
+# macro pins
+set buffered [buffer_macro_pins $block]
+puts "macro pins with a buffer of their own: $buffered"
+dict set figures "macro pins" $buffered

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/figures.tcl
 source $::env(LEVEL_DIR)/clock.tcl
+source $::env(LEVEL_DIR)/macro_pins.tcl
 load_design cts.odb
 set block [ord::get_db_block]
 set reports $build/reports
@@ -57,6 +58,8 @@ regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $congestion -
 # repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+set buffered [buffer_macro_pins $block]
+puts "macro pins with a buffer of their own: $buffered"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -80,6 +83,7 @@ set late [write_top_sram_clock_figures $file $block]
 write_area_figures $file $block
 puts $file [format "%-16s %d" overflow $overflow]
 puts $file [format "%-16s %d" "partition diodes" $diodes]
+puts $file [format "%-16s %d" "macro pin buffers" $buffered]
 close $file
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/grt.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $reports/grt.hold.rpt

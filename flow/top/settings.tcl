@@ -63,9 +63,9 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.06
 set eco_slew_margin 20
 set eco_cap_margin 10
-set sram_input_slew 0.40
-set sram_input_buffer sg13g2_buf_4
-set sram_input_offset 12.0
+set macro_pin_slew 0.40
+set macro_pin_buffer sg13g2_buf_4
+set macro_pin_offset 12.0
 
 # routing
 set antenna_diode sg13g2_antennanp
