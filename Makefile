@@ -24,14 +24,14 @@ ci:
 # Every level is built from its sources to gds and run through the sign-off
 # command, and the project's own checks then read the routed netlists. The
 # partition's sign-off runs beside the top's flow, and a failing step does
-# not stop the ones after it.
+# not stop the ones after it, nor the other targets of its own step.
 SIGNOFF_STEPS := "signoff-detector route-top" signoff-top scan-shift four-state crosslevel
 
 .PHONY: signoff
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 		echo "make signoff: $$step"; \
-		$(MAKE) --no-print-directory -j 2 CHECK_STAGE=final $$step || failed="$$failed $$step"; \
+		$(MAKE) --no-print-directory -k -j 2 CHECK_STAGE=final $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
