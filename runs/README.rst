@@ -137,3 +137,30 @@ Area is the standard cell area.
      - 0
      -
      - 357,257
+   * - `top-03-routed <top-03-routed.rst>`_
+     - ``sdl_top``
+     - GDS, failed slack, electrical and DRC
+     - -0.040
+     - -0.040
+     - -0.041
+     - 0
+     - 20
+     - 400,456
+   * - `top-04-signoff <top-04-signoff.rst>`_
+     - ``sdl_top``
+     - GDS, SIGNOFF PASS, flat timing failed
+     - 0.096
+     - 0.000
+     - 0.063
+     - 0
+     - 0
+     - 403,080
+   * - `top-05-signoff <top-05-signoff.rst>`_
+     - ``sdl_top``
+     - GDS, SIGNOFF FAIL (one capacitance pin), flat timing failed
+     - 0.090
+     - 0.000
+     - 0.046
+     - 0
+     - 0
+     - 405,836
