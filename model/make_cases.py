@@ -20,6 +20,8 @@ KERNELS = {
     "large": ((300, 200, 50), (-400, 100, 100), (-400, 100, 100), (300, 200, 50), 10, 10),
     "extreme": ((511, -7, 3), (-510, 255, 0), (-512, 256, 0), (256, 127, 1), 9, 10),
     "fine": ((24, 16, 4), (-32, 8, 8), (-32, 8, 8), (24, 16, 4), 0, 11),
+    "hot": ((-24, -16, -4), (32, -8, -8), (32, -8, -8), (-24, -16, -4), 0, 0),
+    "none": ((0, 0, 0), (0, 0, 0), (0, 0, 0), (0, 0, 0), 0, 0),
 }
 
 # configuration operations read by the bench
@@ -110,6 +112,29 @@ class Tile:
         for channel in range(4):
             if channel != early:
                 self.streams[channel].pauses.append(((line + 1) * m.LINE_BEATS, amount))
+        for stream in self.streams:
+            stream.pauses.sort()
+
+    def align_group(self, members):
+        """Pause streams so that each candidate (channel, x, y in the tile, gap) is found gap cycles after the first.
+
+        The channels must differ. Each is paused in its own deciding line, and all reach the same total pause in the
+        line after the last of them, so candidates elsewhere keep their timing.
+        """
+        wanted = []
+        for channel, x, y, gap in members:
+            ix, iy = self.image_of(x, y)
+            wanted.append((channel, iy + 3, self.send_time(channel, ix, iy) - gap))
+        start = max(time for _, _, time in wanted)
+        after = max(line for _, line, _ in wanted) + 1
+        added = [0] * 4
+        for channel, line, time in wanted:
+            if start > time:
+                self.streams[channel].pauses.append((line * m.LINE_BEATS, start - time))
+                added[channel] = start - time
+        for channel in range(4):
+            if max(added) > added[channel]:
+                self.streams[channel].pauses.append((after * m.LINE_BEATS, max(added) - added[channel]))
         for stream in self.streams:
             stream.pauses.sort()
 
@@ -647,8 +672,7 @@ def model_checking_cases(tile):
         tile.spot(2, x, y, 1, 270)
         tile.spot(3, x + 3, y, 2, 200)
         tile.spot(0, cx, cy, 0, 150)
-        tile.align((2, x, y), (3, x + 3, y), 1)
-        tile.align((3, x + 3, y), (0, cx, cy), 2)
+        tile.align_group(((2, x, y, 0), (3, x + 3, y, 1), (0, cx, cy, 3)))
 
 
 def streams():
@@ -726,13 +750,59 @@ def resets_abort():
     return tile
 
 
+def saturation():
+    """Bright point spots whose filtered value passes the 16-bit range at the centre alone, on a loaded table.
+
+    Every tap of the kernel has its sign turned, which leaves R as it is but makes the vertical results negative.
+    """
+    tile = Tile("saturation", 1, 71, "hot", 3, 8, (300, 310, 320, 330), (1, -1), background=100)
+    scatter(tile, free_slots=0.3, spacing=6)
+    for _ in range(3000):
+        if len(tile.spots) >= 240:
+            break
+        x, y = tile.random.randrange(256), tile.random.randrange(256)
+        if not reachable(tile, x, y, 1):
+            continue
+        ix, iy = tile.image_of(x, y)
+        if any(abs(s.x - ix) <= 5 and abs(s.y - iy) <= 5 for s in tile.spots):
+            continue
+        if sum(1 for s in tile.spots if (s.x + 1) // 8 == x // 8 and (s.y - 1) // 8 == y // 8) >= 2:
+            continue
+        # 1,536 times the amplitude at the centre and 320 times at the four next to it
+        amplitude = tile.random.randint(22, 101) if tile.random.random() < 0.8 else tile.random.randint(2, 21)
+        tile.spot(tile.random.randrange(4), x, y, tile.random.randrange(3), amplitude, required=False)
+
+    # a candidate decided by the last beat, which every stream sends after a pause longer than the filters,
+    # so that only the filter stages hold the tile's end
+    tile.spot(0, 252, 252, 2, 60, table=False)
+    for stream in tile.streams:
+        stream.pauses.append((m.BEATS - 1, 12))
+    return tile.build()
+
+
+def scan_blocked(before):
+    """A tile in scan mode that loads another table and finds nothing. SRAM writes are blocked, so the table
+    of the tile before is drained.
+
+    The filtered line buffers are blocked too and still hold the last lines of the tile before, so the thresholds
+    are set above every filtered value that tile gives.
+    """
+    tile = Tile("scan_blocked", 2, 73, "none", 3, 8, (16383,) * 4, (0, 0), background=100)
+    scatter(tile, free_slots=0.2, spacing=4)
+    tile.build()
+    groups = [m.Group(group.cells, [(words, (0, 0, 0, 0)) for words, _ in group.alternatives]) for group in before.outcome.groups]
+    tile.outcome = m.Outcome(list(before.outcome.table), m.Counts(), groups)
+    return tile
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     folder = Path(parser.parse_args().out)
     folder.mkdir(parents=True, exist_ok=True)
+    final = resets_final()
     tiles = [workload(), rate("rate_40", 1, 40, 41, "B"), rate("rate_48", 2, 48, 43, "A"), clustered(), streams(),
-             resets_final(), resets_abort(), detail()]
+             final, resets_abort(), detail(), saturation(), scan_blocked(final)]
     for tile in tiles:
         tile.write(folder)
         if tile.outcome is not None:

@@ -23,8 +23,8 @@ step() {
 }
 
 step lock signoff lock
-step function-top signoff run signoff/sdl_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j "${THREADS:-8}"
-step function-detector signoff run signoff/sdl_detector.toml --only lock,design,bench,mutants --out build/signoff/ci_detector -j "${THREADS:-8}"
+step function-top signoff run signoff/sdl_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top -j "${THREADS:-8}"
+step function-detector signoff run signoff/sdl_detector.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_detector -j "${THREADS:-8}"
 step gpl-detector make gpl-detector
 step floorplan-check-fails-on-bad-input make check-floorplan-detector-bad
 step early-detector signoff run signoff/sdl_detector.toml --early build/sdl_detector/gpl.odb --out build/signoff/ci_detector_early -j "${THREADS:-8}"

@@ -95,3 +95,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own registers become scan flops before the power grid and are stitched by location after global placement, between u_detector3 and scan_out[3:0] and from scan_in[4] to scan_out[4]"
+
+# coverage
+[[coverage.exclude]]
+module = "sdl_tile_sequencer"
+text = ["default: offset_selected = '0;"]
+reason = "ROUND refuses values above 5 with apb_pslverr, so the copied round is always 0 to 5"
+
+[[coverage.exclude]]
+module = "sdl_tile_sequencer"
+text = ["default: begin"]
+reason = "the seven phases leave one code of the three-bit phase register unused, and no assignment or reset ever gives it"

@@ -335,6 +335,8 @@ module sdl_top_tb;
           junk_state = xorshift(junk_state);
           valid = 1'b1;
           data = junk_state[15:0];
+          // the last beat after a finished tile carries tuser, which must not start another tile
+          user = source_state[channel] == SOURCE_AFTER && source_extra[channel] == 1;
           source_extra[channel]--;
           if (source_extra[channel] == 0)
             source_state[channel] = source_state[channel] == SOURCE_BEFORE ? SOURCE_STREAM : SOURCE_DONE;
@@ -1173,6 +1175,7 @@ module sdl_top_tb;
   task automatic test_detail();
     power_up();
     run_case("detail");
+    run_case("saturation");
   endtask
 
   // resets
@@ -1420,6 +1423,72 @@ module sdl_top_tb;
     end
   endtask
 
+  // the read whose setup phase ends at the first apb_pclk edge after rst_core_n rises sees CORE_IN_RESET
+  // until the synchronizer has passed the release, and apb_pready stays low for two edges after apb_presetn
+  // rises. scan_mode bypasses both synchronizers.
+  task automatic reset_release(logic bypass);
+    logic [31:0] value;
+    away_from_edges();
+    rst_core_n = 1'b0;
+    core_reset_began();
+    #(RESET_NS);
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = STATUS;
+    #(2.0);
+    away_from_edges();
+    rst_core_n = 1'b1;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    @(posedge apb_strobe);
+    value = apb_prdata;
+    if (!apb_pready || apb_pslverr)
+      report("STATUS read across the end of the core reset did not complete");
+    else if (value[3] !== !bypass)
+      report($sformatf("CORE_IN_RESET reads %0b at the first apb_pclk edge after the core reset, scan_mode %0b",
+                       value[3], bypass));
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_cycles(4);
+    check_status(1'b0, 1);
+    clear_seen();
+
+    away_from_edges();
+    apb_presetn = 1'b0;
+    apb_reset_began();
+    #(RESET_NS);
+    away_from_edges();
+    apb_presetn = 1'b1;
+    @(posedge apb_pclk);
+    @(posedge apb_strobe);
+    if (apb_pready !== bypass)
+      report($sformatf("apb_pready is %0b at the second apb_pclk edge after the APB reset, scan_mode %0b", apb_pready, bypass));
+    apb_ready_from = apb_cycle + 4;
+    apb_cycles(4);
+    check_register(ID, ID_VALUE);
+    check_status(1'b0, 0);
+  endtask
+
+  // scan_mode blocks SRAM writes, so a tile in scan mode drains the table of the tile before whatever it loads
+  task automatic scan_mode_tile();
+    logic [63:0] previous_table [0:WORDS-1];
+    int differ;
+    for (int k = 0; k < WORDS; k++)
+      previous_table[k] = drained_words[k];
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    run_case("scan_blocked");
+    differ = 0;
+    for (int k = 0; k < WORDS; k++)
+      if (drained_words[k] !== previous_table[k])
+        differ++;
+    if (differ > 0)
+      report($sformatf("%0d table words changed in a scan mode tile", differ));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     // joint reset of minimum length from the random start state
@@ -1486,6 +1555,13 @@ module sdl_top_tb;
     read_register(STATUS, value, 1'b0);
     if (value[1])
       report("DONE stays set after W1C");
+
+    // scan mode, then the releases again without it
+    scan_mode_tile();
+    reset_release(1'b1);
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    reset_release(1'b0);
   endtask
 
   task automatic test_apb();
@@ -1611,9 +1687,9 @@ module sdl_top_tb;
     longint limit;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload", "clustered", "streams", "detail": limit = 320000;
-      "rate": limit = 600000;
-      "resets": limit = 360000;
+      "workload", "clustered", "streams": limit = 320000;
+      "rate", "detail": limit = 600000;
+      "resets": limit = 640000;
       default: limit = 60000;
     endcase
     #(real'(limit) * 8.7);
