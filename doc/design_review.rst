@@ -33,7 +33,7 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - With the clocks gated at the abort, the detectors never saw their synchronous reset and kept stale candidates.
      - high
      - Clock gates enabled by registers that reset to 1 and stay on for 15 cycles after the reset ends.
-     - Bench reset runs with a checked tile after a mid-tile core reset. Four-state simulation after reset.
+     - Bench reset runs with a checked tile after a mid-tile core reset. Four-state simulation after reset on the RTL, synthesized and routed netlists of both levels (``make four-state``, verification, Reset and scan checks).
    * - 5
      - A reset of one domain alone made the other see a toggle edge, starting a phantom tile or copying reset values.
      - high
@@ -68,17 +68,17 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - The north partitions' signals could not cross an unbroken SRAM row on TopMetal1.
      - high
      - A gap of about 330 um in the linker SRAM row at the die centre.
-     - Top global route with no overflow in the gap (runs/).
+     - Top global route with no overflow on any layer (runs top-04-signoff and top-05-signoff).
    * - 12
      - The clock root fell on the SRAM row.
      - high
      - Root and the five clock gates placed in the gap.
-     - Placed top, gate locations in the floorplan check.
+     - Gate locations in the top's floorplan report (root and gates at x = 1,866.72 to 1,890.72 um in the 330 um gap). Flat clock check on the routed top: ``clk_core`` insertion 4.069 ns and skew 0.527 ns at the slow corner (run top-04-signoff).
    * - 13
      - SRAM inputs need up to 1.05 ns of hold at the slow corner.
      - medium
      - Delay cells counted in the estimates, bit masks tied high.
-     - Hold at both corners after routing, with the count of hold buffers (runs/).
+     - Hold at both corners after routing in sign-off and in flat timing. Partition: +0.053 ns at the fast corner with 179 hold buffers (run det-11-utilization). Top: +0.063 ns with 246 (run top-04-signoff).
    * - 14
      - A pause after plane 1 of column 0 made a write-back three cycles after its read meet the read of plane 2 in one bank.
      - high
@@ -129,3 +129,8 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - medium
      - The gap region keeps only the north partitions' port registers, and the APB block is placed beside the shadow registers. This departs from the plan's floorplan. APB paths keep 11 ns of their 20 ns inside the top.
      - Top placement with no overflow on the die or in the gap (run top-02-linker-placed).
+   * - 24
+     - Long top nets reached partition inputs with slews up to 1.85 ns, against the partition budget's ``sg13g2_buf_4`` driver, and a partition's hold buffer behind ``cfg_addr`` then took 1.29 ns. Flat setup -0.202 ns while the top's own timing passed.
+     - medium
+     - A ``sg13g2_buf_4`` beside every macro pin whose slew is over 0.40 ns, at global routing and in each repair round. Flat setup is now -0.045 ns on the same path. Open: a top-side constraint that holds paths into partition pins to their 30% budget.
+     - Flat timing in ``make signoff`` (runs top-04-signoff and top-05-signoff).

@@ -465,26 +465,27 @@ The core is sized from the scan netlist at 52% utilization, counting cells and m
      - Area (um2)
    * - standard cells with scan flops and ties
      - 469,726
-   * - clock tree and repair, 15%
-     - 70,459
+   * - clock tree and repair, 10%
+     - 46,973
    * - two 512x64 and two 512x32 SRAMs
      - 459,645
    * - core at 52%
-     - 1,922,750
+     - 1,877,584
 
-At 1.5:1, rounded to rows (3.78 um) and sites (0.48 um), the core is 1,695.84 x 1,134.00 um and the die 1,711.20 x 1,149.12 um.
+The allowance for the clock tree, repair and hold buffers is the growth that the first routed partition showed (10.4% of the scan netlist's cell area). At 1.5:1, rounded to rows (3.78 um) and sites (0.48 um), the core is 1,678.56 x 1,118.88 um and the die 1,693.92 x 1,134.00 um.
 In the partition's own frame the north edge faces the band.
 The north row holds the even banks (``R0``, pins on their lower edge facing the logic) and the south row the odd banks (``MX``).
-Each row is 784.48 + 24 + 416.64 = 1,225.12 um long, so 470.72 um of the north edge is left at the east end for the port segment. The 90 signal pins take 130 um of it, on Metal2 and Metal4 at a 1.44 um pitch.
+Each row is 784.48 + 24 + 416.64 = 1,225.12 um long, so 453.44 um of the north edge is left at the east end for the port segment. The 90 signal pins take 130 um of it, on Metal2 and Metal4 at a 1.44 um pitch.
 The partition routes Metal1 to Metal5, and its supply pins are TopMetal1 straps.
 
 Top
 ~~~
 
 The top is a 2x2 array of partitions around a horizontal band of about 390 um.
-The die height is two partitions and the band, 2 x 1,149.12 + 390 = 2,688 um, rounded to 2,691.36 um of core and 2,714.04 um of die.
-At 1.4:1 the die is 3,799.68 um wide. Two partitions and a 29.76 um channel leave a strip of 163.6 um at each end of the partition rows for the pixel and DMA port registers and decoupling.
-The band holds the four linker SRAMs in one row with pins facing south, 4 x 784.48 + 330 = 3,467.92 um including the 330 um gap at the die centre, and the linker strip below them.
+The die height is two partitions and the band, 2 x 1,134.00 + 390 = 2,658 um, rounded to 2,661.12 um of core and 2,683.80 um of die.
+At 1.4:1 the die is 3,757.44 um wide, and its area is 10.08 mm2. Two partitions and a 29.76 um channel leave a strip of 159.7 um at each end of the partition rows for the pixel and DMA port registers and decoupling.
+The band holds the four linker SRAMs in one row with pins facing south, 3,478.72 um including the 330 um gap at the die centre and 5.12 um between the banks of each pair (4.8 um at least, rounded outwards to sites), and the linker strip below them.
+Abutted banks break the kit's NBL.c, NBL.d and NW.b1 rules, because their n-buried layer and n-well reach the macro's edge (run top-03-routed).
 The partitions are placed as ``u_detector0`` north-west (``MX``), ``u_detector1`` north-east (``R180``), ``u_detector2`` south-west (``R0``) and ``u_detector3`` south-east (``MY``), so every port segment lies at the die centre.
 The die is larger than the plan's 3,500 x 2,500 um because the partition is.
 The gap holds the clock root with its five gates and the north partitions' port registers. The APB block is placed by the placer beside the shadow registers in the linker strip, because held in the gap it overflowed the strip's routing (run top-02-linker-placed).

@@ -22,23 +22,225 @@ Where the interface lets the order between channels decide the outcome, the mode
    * - ``test=rate``
      - Bursts of non-conflicting candidates at the end of a tile. Prints ``FIGURE candidate_interval``. Also the design-review geometries, plateaus, saturation, ties, radius, overflow and drops.
    * - ``test=resets``
-     - Each reset alone and together at the minimum length, idle and mid-traffic, swept over the start handshake, from random toggle levels, with a first access after each reset and a checked tile at the end.
+     - Each reset alone and together at the minimum length, idle and mid-traffic, swept over the start handshake, from random toggle levels, with a first access after each reset and a checked tile at the end. Then a tile in scan mode, and the release of each reset in scan mode and in functional mode (see Scan mode in the bench).
    * - ``test=apb``
      - Reset values, every register, unused bits, unlisted addresses, range errors, writes while busy, ``START`` while busy or in core reset, W1C and the interrupt.
    * - ``test=streams``
-     - Random pauses, one line of skew, the pause after plane 1 of column 0, every stream error, a misplaced load ``tlast`` and drain backpressure.
+     - Random pauses, one line of skew, the pause after plane 1 of column 0, every stream error, a ``tuser`` beat after the end of a channel's tile (dropped and flagged, with no new tile), a misplaced load ``tlast`` and drain backpressure.
    * - ``test=clustered``
      - A clustered load with one line of skew (nothing dropped, tile within budget) and the model-checking cases of the linker.
    * - ``test=detail``
-     - A round 0 tile with ``SCORE_SHIFT`` 1 and dim spots, one a cell, so that the low score bits reach the table, and pairs of neighbouring spots one apart in filtered value across bit 8.
+     - A round 0 tile with ``SCORE_SHIFT`` 1 and dim spots, one a cell, so that the low score bits reach the table, and pairs of neighbouring spots one apart in filtered value across bit 8. Then a round 1 tile whose point spots take ``R`` past 32,767 at their centres alone, so that the saturation of the filter sum decides where the candidates lie. Its kernel has the sign of every tap turned, which leaves ``R`` as it is and makes the vertical results negative. A candidate at (252, 252) is decided by the last beat of its stream, and another channel pauses just before its last beat.
 
 The partition also has a bench of its own, ``tb/sdl_detector_tb.sv``, which drives ``pix_``, ``cfg_`` and ``cand_ready`` directly with random backpressure and checks every candidate word, ``det_busy`` and ``det_error`` against the model (``model/detector_cases.py``).
 It writes all sixteen configuration addresses, 14 and 15 included, and its runs are ``test=texture`` (dense texture with saturating spots), ``test=errors`` (every stream error, a ``tuser`` in each state, an exact queue overflow and resets with candidates queued) and ``test=sweep`` (coefficient, shift and threshold extremes).
 It counts for the partition's mutants and coverage as an extra bench.
 
-Mutants that no legal input can reach are listed here with the reason. A write-back enabled on the first column of a tile lands in the word of column 255, whose contents are shifted out before any line that a candidate uses. A read enable held high on a raw bank puts write-through data on pins that no beat selects. A bank read in an idle cycle re-reads a word that has not been written since.
+Scan mode in the bench
+~~~~~~~~~~~~~~~~~~~~~~
 
-The bench cannot see inside the design, so the eight-cycle bound of the bucket loop is held by assertions in the linker RTL instead (one access per bank per cycle, no shared block cell in flight, every write-back seven cycles after the port register).
+The RTL has no scan chains, but ``scan_mode`` acts at the ports as the interface gives it, and ``test=resets`` checks that.
+A tile run with ``scan_mode`` at 1 loads a different table and must drain exactly the table of the tile before, because SRAM writes are blocked.
+Its coefficients are 0 and its thresholds 16,383. The filtered line buffers are blocked as well and still hold the last lines of the tile before, whose filtered values stay below 310, so no candidate is found.
+The release of each reset is then checked with ``scan_mode`` at 1 and at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sample
+     - ``scan_mode`` 0
+     - ``scan_mode`` 1
+   * - ``STATUS.CORE_IN_RESET`` in a read whose setup phase ends at the first ``apb_pclk`` edge after ``rst_core_n`` rises
+     - 1
+     - 0
+   * - ``apb_pready`` just before the second ``apb_pclk`` edge after ``apb_presetn`` rises
+     - 0
+     - 1
+
+With ``scan_mode`` at 0 both values follow from the two-stage synchronizers, which pass a release on the second edge.
+
+Coverage
+~~~~~~~~
+
+The sign-off command measures line and branch coverage over every run of the top bench, and at the partition over the top bench and the partition bench together.
+Each level must reach 90% of its lines and of its branches. The partition reaches 100% with the top bench alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``sdl_top``
+     - 100% (782 of 782)
+     - 100% (361 of 361)
+   * - ``sdl_detector``
+     - 100% (260 of 260)
+     - 100% (107 of 107)
+
+Code that no input can reach is excluded in the sign-off configuration of the top, with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Code
+     - Reason
+   * - ``sdl_tile_sequencer``
+     - ``default`` arm of the round select
+     - ``ROUND`` refuses values above 5, so the copied round is always 0 to 5.
+   * - ``sdl_tile_sequencer``
+     - ``default`` arm of the phase register
+     - Seven phases leave one code of the three-bit register unused, and no assignment or reset gives it.
+
+Mutants
+~~~~~~~
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic at each level, and the benches must catch 26 of the first and 14 of the second.
+At a release only the design's own bench counts, which for the partition is the top bench with the partition at ``u_detector0`` to ``u_detector3``.
+The table lists the mutants of the default draw and of ``--seed 2`` at both levels, and of ``--seed 3`` at the partition, that survived or were caught by the partition bench alone, with the test that now catches each or the reason that none can.
+Each mutant is named by its place and change as the command prints them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Result
+   * - ``sdl_link_hash.sv:56``, ``advance`` stuck at 1 as the enable of ``pending_local_y``
+     - top, default
+     - Caught by ``test=clustered``. The case of a held candidate overtaken in the hash stage was meant to bring a third candidate into the arbiter register while the second waited, but aligning the second pair undid the first. The three streams are now paused together, so that the candidates arrive 0, 1 and 3 cycles apart and the held one inserts at its own position.
+   * - ``sdl_sram_512x64.sv:13``, ``~scan_mode`` stuck at 1 in bank 0 of the linker
+     - top, seed 2
+     - Caught by the scan mode tile of ``test=resets``.
+   * - ``sdl_filter_sum.sv:23``, ``!shifted[28]`` inverted
+     - partition, default
+     - Caught by the saturation tile of ``test=detail``.
+   * - ``sdl_vertical_filter.sv:34``, ``outer_product[26]`` stuck at 0 in ``u_vertical_b``
+     - partition, seed 2
+     - Caught by the saturation tile of ``test=detail``, whose outer vertical taps are negative.
+   * - ``sdl_vertical_filter.sv:41``, bit 6 of the constant in ``shifted[28:15] == '1`` inverted
+     - partition, seed 3
+     - Caught by the saturation tile of ``test=detail``, whose vertical results are negative.
+   * - ``sdl_detector.sv:236``, ``|filter_valid`` stuck at 0 in ``pipeline_active``
+     - partition, seed 2
+     - Caught by the saturation tile of ``test=detail``. ``det_busy`` falls while the candidate of the last beat is in the filters, and the pixel phase ends without it.
+   * - ``sdl_pixel_input.sv:67``, ``accepted`` stuck at 1 in ``tile_end``
+     - partition, seed 2
+     - Caught by the saturation tile of ``test=detail``. The pause before the last beat ends the tile early, and the last beat is dropped with ``FRAME``.
+   * - ``sdl_pixel_input.sv:92``, ``state == COMPLETE`` inverted
+     - partition, applied by hand because no draw run here picked it
+     - Caught by ``test=rate``, whose second tile follows the first without a reset. The detectors stay finished, so the tile never ends.
+   * - ``sdl_detector.sv:83``, ``config_we`` stuck at 1
+     - partition, seed 2
+     - Caught by ``test=streams``. Outside the configuration phase the sequencer holds ``cfg_addr`` at 0, so the stuck write enable arms a finished channel again at once. The ``tuser`` beat after that channel's tile then starts another tile, which never ends.
+   * - ``sdl_detector_config.sv:34``, ``address < 4'd14`` stuck at 1
+     - partition, default
+     - Not reachable from the top, because the tile sequencer writes addresses 0 to 13 only. ``test=texture`` of the partition bench catches it with writes to 14 and 15 after a finished tile.
+   * - ``sdl_pixel_input.sv:101``, ``det_error[2]`` stuck at 0
+     - partition, seed 2
+     - Not reached from the top. The top bench keeps within the load at which the interface drops no candidate, so no queue overflows. ``test=errors`` of the partition bench catches it with an exact queue overflow.
+   * - ``sdl_nms.sv:78``, bit 12 of ``window_upper[k]`` stuck at 0
+     - partition, seed 3
+     - Not reached from the top. It needs a sample that is a maximum except for a neighbour in the line above whose filtered value has bit 12 set and exceeds it by less than 4,096. ``test=sweep`` of the partition bench catches it.
+   * - ``sdl_link_select.sv:153``, ``first_found`` inverted
+     - top, seed 2
+     - Equivalent. The inverted register also stores the inverse of its output while it holds, so it toggles every cycle. It is read only in cycle 6 of the candidate that loaded it in cycle 4, and then shows the loaded value again. No other candidate enters 1 or 2 cycles later to load it in between.
+   * - ``sdl_link_slice.sv:24``, ``~m_valid`` stuck at 0 in ``u_dma_load_port``
+     - top, seed 2
+     - Not observable. The change shows only when the slice is empty and the next slice is not ready. That slice is ready in every cycle of the load phase, because the linker takes a load beat in every cycle from the start of the load to beat 2,047, and the port lets exactly 2,048 beats in.
+   * - ``sdl_reset_sync.sv:23``, ``scan_mode`` stuck at 1 in the core's synchronizer of ``apb_presetn``
+     - top, seed 2
+     - Not observable with the reset lengths that the interface allows. The core sees the end of an APB reset two ``clk_core`` cycles early, and that view gates only the start decision. The APB side keeps ``start_request`` through its own reset, and no ``START`` can toggle it until at least three ``apb_pclk`` edges after the release, when the core view has risen in either case. The APB side's own synchronizers are checked by the release samples above.
+   * - ``sdl_filtered_line_buffer.sv:84``, even bank ``enable`` stuck at 1
+     - top, seed 2
+     - Not observable. The extra accesses are reads in cycles without a sample. The bank's output changes only after the capture register has taken the word of the last real read, and no sample uses a capture made in an idle cycle.
+   * - ``sdl_raw_line_buffer.sv:52``, ``beat_valid`` stuck at 1 in the even bank read
+     - partition, seed 2
+     - Not observable, for the same reason.
+   * - ``sdl_sram_512x64.sv:19``, ``~write`` stuck at 1 in a raw bank
+     - partition, default and seed 2
+     - Not observable. Write-through puts the written word on the pins of the bank that the same cycle does not read. A beat uses only the capture of the bank that it read.
+   * - ``sdl_raw_line_buffer.sv:51``, ``!(beat_first || first_column)`` stuck at 1
+     - partition, default
+     - Not observable. The extra write-backs in the first column of a tile land in the word of column 255, which the first four lines rewrite. From line 4 on that word holds four samples of the tile, and the first four lines never reach a candidate.
+   * - ``sdl_filtered_line_buffer.sv:68``, ``first`` stuck at 0
+     - partition, seed 2
+     - Not observable. The extra write-backs land in the filtered word of column 255, which holds the two lines before the first. They are shifted out two filtered lines later, and a candidate needs six.
+
+The equivalent and unobservable mutants are not listed in the configuration. ``[[mutants.keep]]`` leaves a whole module unmutated, which would also hide the mutants of these modules that the bench does catch.
+
+The draws end as follows, counted over both benches and, for the partition, over the top bench alone (all and control).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - All
+     - Control
+     - By the top bench alone
+   * - ``sdl_top``, default
+     - 30 of 30
+     - 20 of 20
+     - the same
+   * - ``sdl_top``, seed 2
+     - 28 of 30
+     - 18 of 20
+     - the same
+   * - ``sdl_detector``, default
+     - 30 of 30
+     - 18 of 20
+     - 96.7% and 90%
+   * - ``sdl_detector``, seed 2
+     - 27 of 30
+     - 20 of 20
+     - 86.7% and 100%
+   * - ``sdl_detector``, seed 3
+     - 30 of 30
+     - 20 of 20
+     - 96.7% and 100%
+
+The seed 3 figures were taken before the ``tuser`` beat after a finished tile was added to ``test=streams``. The other figures are from the bench as it stands.
+
+Linker assertions
+~~~~~~~~~~~~~~~~~
+
+The bench cannot see inside the design, so the eight-cycle bound of the bucket loop is held by immediate assertions in the linker RTL: at most one access to a bank in a cycle, no block cell shared with a candidate in flight, one candidate at a time in the compare units, and every write-back or overflow seven cycles after the port register.
+They are evaluated on the falling edge once a ``reset_mark`` register, which only the reset clears, reads 0, so that a netlist run from a random state is not judged before its first reset.
+
+They were shown to fire on scratch copies of the RTL with a schedule fault in the entry rule of ``sdl_link_hazard``, each built with the models that a sign-off run of the bench writes (the kit's SRAMs and clock gate).
+In the first copy the hold term is left out, so a candidate can enter while its block shares a cell with one in flight. In the second the reservation is left out, so a candidate can enter in a reserved cycle. In the third only cycle 5 is left out of the reservation, so a candidate can enter five cycles after another and read in the cycle of its write-back.
+The commands for the first copy are below. The others differ only in the ``sed`` expression and the run.
+
+.. code-block:: sh
+
+   mkdir -p build/tbv/fault_held && cp -r rtl tb build/tbv/fault_held/
+   sed -i 's/assign enter = pending_valid && !reserved && !held;/assign enter = pending_valid \&\& !reserved;/' \
+       build/tbv/fault_held/rtl/sdl_link_hazard.sv
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+       --top-module sdl_top_tb --Mdir build/tbv/fault_held/obj -o bench -j 4 \
+       build/signoff/v_cov_top/bench/models.sv build/tbv/fault_held/rtl/*.sv build/tbv/fault_held/tb/sdl_top_tb.sv
+   build/tbv/fault_held/obj/bench +test=clustered
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry rule in the copy
+     - Run
+     - Result
+   * - ``pending_valid && !reserved``
+     - ``test=clustered``
+     - ``[100934000] %Error: sdl_link_hazard.sv:130: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
+   * - ``pending_valid && !held``
+     - ``test=rate``
+     - ``[149049000] %Error: sdl_link_hazard.sv:130: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
+   * - reservation without cycle 5
+     - ``test=rate +verilator+error+limit+1000``
+     - ``[149058000] %Error: sdl_link_hazard.sv:130: ...`` first, then ``[149084000] %Error: sdl_linker.sv:329: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``, 4 and 8 times in all, and ``BENCH FAIL 6 errors in test rate``
+
+Line 130 of ``sdl_link_hazard.sv`` is the check against shared block cells and line 329 of ``sdl_linker.sv`` the check of one access per bank.
+The first two runs stop at the first failure with exit code 1, after the first reset and well before the end of the first tile. The third raises Verilator's error limit so that the run goes on past the first failure.
+The check of the compare units and the check of the write-back cycle were not seen to fire, because none of these faults breaks them before the block check.
 
 Reset and scan checks
 ---------------------
@@ -152,14 +354,16 @@ Results
      - chain 1 fails, and its pattern appears after 801 shifts instead of 802
      - 45 s
    * - scan shift, ``sdl_top``
-     - placed
-     - fail on chains 0 to 3, pass on chain 4 (402 registers)
+     - routed (run top-05-signoff)
+     - pass, chains of 3,925, 3,925, 3,925, 3,911 and 402 registers
      - 18 min
+   * - four-state, both levels
+     - routed (run top-05-signoff)
+     - pass
+     - under 1 min each
 
-Chains 0 to 3 of the placed top fail in the netlist written from the database.
-After stitching, the net from each ``scan_out[k]`` pin of ``u_detector3`` to the first top register still has the name of the top's port ``scan_out[k]``, and ``write_verilog`` writes that name as the port bit.
-The netlist therefore shorts the partition output to the port, and the trace finds a fork there. With those four nets renamed in a scratch copy all five chains passed (3,925, 3,925, 3,925, 3,911 and 402 registers), so the database's chains are whole and the fault is in the net naming of the stitch step.
-The routed top has not been simulated yet.
+The placed top first failed on chains 0 to 3, because the stitch step left the name of the top's port ``scan_out[k]`` on the net from ``u_detector3``, and ``write_verilog`` shorted it to the port. The stitch step now renames that net.
+
 Cross-level checks
 ------------------
 
@@ -279,55 +483,31 @@ Output goes to ``build/crosslevel``.
 Results
 ~~~~~~~
 
-The top was not routed when these runs were made, so every figure below rests on a top netlist with wires estimated from placement and is an estimate.
-The partition's netlist and parasitics are those of its sign-off run.
+These figures come from the clean ``make signoff`` of run top-05-signoff (commit f8aeb70), on the netlists and parasitics of both sign-off runs.
+That run stopped its cross-level step after the failing flat timing run, and the remaining checks were run in the same clone right after with ``make -k``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Data
      - Result
-     - Run time
    * - flat timing, ``func`` slow
-     - top after global routing
-     - fail, setup -2.611 ns (inside the top), hold 0.069 ns, across the boundary 1.161 ns and 0.435 ns
-     - 1 min
+     - fail, setup -0.045 ns (tns -0.057 ns) from ``u_tile_sequencer.cfg_addr[0]`` into ``u_detector0``, hold 0.189 ns
    * - flat timing, ``func`` fast
-     - the same
-     - setup 2.197 ns, hold 0.021 ns
-     - 1 min
+     - pass, setup 2.494 ns, hold 0.046 ns
    * - flat timing, ``shift`` slow and fast
-     - the same
-     - setup 5.534 and 7.431 ns, hold 0.104 and 0.027 ns
-     - 1 min each
+     - pass, setup 5.078 and 7.400 ns, hold 0.259 and 0.066 ns
    * - flat clock, slow
-     - the same
-     - ``clk_core`` 4.110 ns and 0.678 ns of skew, ``apb_pclk`` 1.484 ns and 0.072 ns
-     - 1 min
+     - pass, ``clk_core`` 4.098 ns and 0.530 ns of skew, ``apb_pclk`` 1.168 ns and 0.059 ns
    * - flat clock, fast
-     - the same
-     - ``clk_core`` 2.081 ns and 0.305 ns, ``apb_pclk`` 0.863 ns and 0.070 ns
-     - 1 min
+     - pass, ``clk_core`` 1.795 ns and 0.263 ns, ``apb_pclk`` 0.522 ns and 0.046 ns
    * - idle power
-     - top after clock tree synthesis
-     - pass, 3.0% (5.61 mW idle against 187.5 mW busy in standard cells, SRAMs 85.3 mW busy)
-     - 45 min
+     - pass, 3.1% of full load in standard cells
    * - floorplan figures
-     - routed partition, top after global routing
-     - fail, utilization 50.9%, both channels 29.76 um
-     - 2 s
+     - pass, utilization 52.2%, both channels 29.76 um
    * - drop sum
-     - partition sign-off run
-     - not run, the top has no drop figure yet. The partition drops 0.077% on ``VDD`` and 0.078% on ``VSS``.
-     - 1 s
+     - pass, ``VDD`` 0.226% (partition 0.080%, top 0.146%), ``VSS`` 0.250%
    * - ``crosslevel-bad``
-     - the same
-     - every case fails as intended
-     - 1 min
+     - not run again since the top was routed. Each case failed as intended on the placed top.
 
-Every flat timing and clock run also fails on 47 partially annotated drivers.
-Eight are scan nets at the top whose netlist names them after the port ``scan_out[k]``.
-The others are clock trunk nets whose buffer has the same name as the net (``linker_trunk_0_0_179``), so OpenSTA reads the net's internal node ``linker_trunk_0_0_179:0`` as a pin of that buffer and drops the net's wires.
-The clock figures above are therefore low by the delay of those wires.
-The partition was placed at 49.4% and routed at 50.9% because the tree and repair added about 10% of cell area, against the 15% allowed for when the core was sized.
+The flat timing miss is described in run top-05-signoff. No net is partly annotated since the trunk and delay buffers got names of their own and the stitch step renames the partition's scan-out net.
