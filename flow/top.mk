@@ -4,7 +4,7 @@ TOP_JSON := design.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 TOP_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_JSON))
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
-TOP_SDC := constraints/$(TOP).func.sdc flow/top/test_inputs.tcl
+TOP_SDC := constraints/$(TOP).func.sdc flow/top/test_inputs.tcl flow/top/design_rules.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 
 # partition views
