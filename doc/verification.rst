@@ -208,9 +208,10 @@ Linker assertions
 The bench cannot see inside the design, so the eight-cycle bound of the bucket loop is held by immediate assertions in the linker RTL: at most one access to a bank in a cycle, no block cell shared with a candidate in flight, one candidate at a time in the compare units, and every write-back or overflow seven cycles after the port register.
 They are evaluated on the falling edge once a ``reset_mark`` register, which only the reset clears, reads 0, so that a netlist run from a random state is not judged before its first reset.
 
-They were shown to fire on scratch copies of the RTL with a schedule fault in the entry rule of ``sdl_link_hazard``, each built with the models that a sign-off run of the bench writes (the kit's SRAMs and clock gate).
-In the first copy the hold term is left out, so a candidate can enter while its block shares a cell with one in flight. In the second the reservation is left out, so a candidate can enter in a reserved cycle. In the third only cycle 5 is left out of the reservation, so a candidate can enter five cycles after another and read in the cycle of its write-back.
-The commands for the first copy are below. The others differ only in the ``sed`` expression and the run.
+They were shown to fire on scratch copies of the RTL with a schedule fault, each built with the models that a sign-off run of the bench writes (the kit's SRAMs and clock gate).
+The first four copies change the entry rule of ``sdl_link_hazard``. In the first copy the hold term is left out, so a candidate can enter while its block shares a cell with one in flight. In the second the reservation is left out, so a candidate can enter in a reserved cycle. In the third only cycle 5 is left out of the reservation, so a candidate can enter five cycles after another and read in the cycle of its write-back. In the fourth only cycle 2 is left out, so a candidate whose block shares no cell with the one in flight can enter two cycles after it and reach the compare units while that one is still in them.
+The fifth copy registers ``write_valid`` in ``sdl_link_select`` from ``stage_valid[6]`` in place of ``stage_valid[7]``, so a write-back comes one cycle early.
+The commands for the first copy are below. The others differ only in the edited file, the ``sed`` expression and the run.
 
 .. code-block:: sh
 
@@ -225,22 +226,28 @@ The commands for the first copy are below. The others differ only in the ``sed``
 .. list-table::
    :header-rows: 1
 
-   * - Entry rule in the copy
+   * - Fault in the copy
      - Run
      - Result
-   * - ``pending_valid && !reserved``
+   * - entry rule ``pending_valid && !reserved``
      - ``test=clustered``
      - ``[100934000] %Error: sdl_link_hazard.sv:130: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
-   * - ``pending_valid && !held``
+   * - entry rule ``pending_valid && !held``
      - ``test=rate``
      - ``[149049000] %Error: sdl_link_hazard.sv:130: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
    * - reservation without cycle 5
      - ``test=rate +verilator+error+limit+1000``
      - ``[149058000] %Error: sdl_link_hazard.sv:130: ...`` first, then ``[149084000] %Error: sdl_linker.sv:329: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``, 4 and 8 times in all, and ``BENCH FAIL 6 errors in test rate``
+   * - reservation without cycle 2
+     - ``test=rate``
+     - ``[172807000] %Error: sdl_link_hazard.sv:132: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
+   * - ``write_valid`` from ``stage_valid[6]``
+     - ``test=rate``
+     - ``[68159000] %Error: sdl_linker.sv:331: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``
 
-Line 130 of ``sdl_link_hazard.sv`` is the check against shared block cells and line 329 of ``sdl_linker.sv`` the check of one access per bank.
-The first two runs stop at the first failure with exit code 1, after the first reset and well before the end of the first tile. The third raises Verilator's error limit so that the run goes on past the first failure.
-The check of the compare units and the check of the write-back cycle were not seen to fire, because none of these faults breaks them before the block check.
+Line 130 of ``sdl_link_hazard.sv`` is the check against shared block cells and line 132 the check of the compare units. Line 329 of ``sdl_linker.sv`` is the check of one access per bank and line 331 the check of the write-back cycle.
+Every run except the third stops at the first failure with exit code 1, after the first reset and well before the end of the first tile. The third raises Verilator's error limit so that the run goes on past the first failure.
+Each of the four checks fires on at least one of these faults.
 
 Reset and scan checks
 ---------------------

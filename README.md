@@ -68,7 +68,6 @@ Other weaknesses and checks not made:
 - The top's scan chains pass as simulated, but signoff does not trace chains, so that simulation is the only check of them.
 - The stricter antenna deck and the kit's density rules were not run. The top's DRC leaves out the kit's extra rules, as a release over 10,000 cells does.
 - The partition's timing views are read at the top, and flat timing showed that the top's own timing misses paths into a partition that flat timing sees (run top-05-signoff).
-- The linker's compare-unit and write-back-cycle assertions have not been seen to fire on a fault. The block and bank checks have.
 
 ## Commands
 
