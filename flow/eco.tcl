@@ -25,8 +25,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
 set locations {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 
@@ -45,13 +47,66 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 global_connect
+
+# legalization
+# with eco_hold_placement, cells that kept their place and master are locked,
+# so that only new and resized cells move and fewer nets lose their wires
+proc unchanged {inst} {
+  set name [$inst getName]
+  expr {[dict exists $::locations $name] && [dict get $::locations $name] eq [$inst getLocation]
+    && [dict get $::masters $name] eq [[$inst getMaster] getName]}
+}
+set held {}
+if {$eco_hold_placement} {
+  set rows {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![unchanged $inst]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      dict lappend rows [lindex [$inst getLocation] 1] $inst
+    }
+  }
+
+  # a resized cell that is itself held in place grows into its neighbours, so
+  # cells in a changed cell's row within eco_hold_reach of it stay free
+  set reach [expr {round($eco_hold_reach * $dbu)}]
+  set free {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set row [$box yMin]
+    if {![dict exists $rows $row]} continue
+    foreach other [dict get $rows $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach} {
+        dict set free [$other getName] 1
+      }
+    }
+  }
+  dict for {row insts} $rows {
+    foreach inst $insts {
+      if {[dict exists $free [$inst getName]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  puts "cells held in place: [llength $held] of [expr {[llength $held] + [dict size $free]}], changed [llength $changed]"
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# wires of moved and new cells
+# wires of moved, resized and new cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
+  if {$eco_hold_placement} {
+    if {[unchanged $inst]} continue
+  } elseif {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -67,6 +122,49 @@ dict for {name net} $rerouted {
 }
 puts "nets routed again: [dict size $rerouted]"
 global_route -end_incremental
+
+# detours
+# a net whose guides span much more than its pins, which repair cannot see
+# until the next extraction
+proc box_span {boxes} {
+  set first [lindex $boxes 0]
+  set x_min [$first xMin]
+  set y_min [$first yMin]
+  set x_max [$first xMax]
+  set y_max [$first yMax]
+  foreach box $boxes {
+    set x_min [expr {min($x_min, [$box xMin])}]
+    set y_min [expr {min($y_min, [$box yMin])}]
+    set x_max [expr {max($x_max, [$box xMax])}]
+    set y_max [expr {max($y_max, [$box yMax])}]
+  }
+  return [expr {$x_max - $x_min + $y_max - $y_min}]
+}
+set detours {}
+dict for {name net} $rerouted {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [$guide getBox]
+  }
+  if {[llength $pins] < 2 || [llength $guides] == 0} continue
+  set pin_span [box_span $pins]
+  set guide_span [box_span $guides]
+  if {$guide_span > 2 * $pin_span + 100 * $dbu} {
+    lappend detours [format "%s %.1f %.1f" $name [expr {$guide_span / double($dbu)}] [expr {$pin_span / double($dbu)}]]
+  }
+}
+set file [open $reports/$output_stage.detours.txt w]
+puts $file "net guide_span_um pin_span_um"
+puts $file [join $detours \n]
+close $file
+puts "detoured nets: [llength $detours]"
 
 detailed_route -output_drc $reports/$output_stage.drc.rpt -verbose 1
 set round 0
@@ -86,6 +184,7 @@ dict for {name value} $figures {
   puts $file [format "%-16s %s" $name $value]
 }
 puts $file [format "%-16s %d" "nets rerouted" [dict size $rerouted]]
+puts $file [format "%-16s %d" "detoured nets" [llength $detours]]
 puts $file [format "%-16s %d" "drc markers" $markers]
 puts $file [format "%-16s %d" "antenna nets" [ant::antenna_violation_count]]
 close $file

@@ -60,6 +60,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_slew_margin 20
 set eco_cap_margin 10
+set eco_hold_placement 0
 
 # routing
 set antenna_diode sg13g2_antennanp

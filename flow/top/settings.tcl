@@ -66,6 +66,12 @@ set eco_cap_margin 10
 set macro_pin_slew 0.40
 set macro_pin_buffer sg13g2_buf_4
 set macro_pin_offset 12.0
+# Legalizing around the first round's buffers moved neighbours and sent 2,441
+# nets back to the incremental global route, which found the linker strip
+# full beside the gap and took 19 of them around the partitions, up to 9.8 mm
+# for 0.7 mm (run top-06-slew-limit).
+set eco_hold_placement 1
+set eco_hold_reach 10.0
 
 # routing
 set antenna_diode sg13g2_antennanp
