@@ -25,20 +25,20 @@ sdl_top,bench_after_start_ns,1.77626e+06
 sdl_top,bench_busy_end_ns,1.77578e+06
 sdl_top,bench_busy_start_ns,29949
 sdl_top,bench_candidate_interval,3
-sdl_top,bench_clustered_tile_cycles,202070
+sdl_top,bench_clustered_tile_cycles,202054
 sdl_top,bench_idle_end_ns,29705.5
 sdl_top,bench_idle_start_ns,3617.5
 sdl_top,bench_tile_cycles,200764
-sdl_top,cell_area_um2,405836
+sdl_top,cell_area_um2,414824
 sdl_top,core_area_um2,9.94535e+06
 sdl_top,die_area_um2,1.00842e+07
 sdl_top,excepted_endpoints,1184
 sdl_top,exceptions,16
-sdl_top,hold_slack_ns,0.045654
+sdl_top,hold_slack_ns,0.064053
 sdl_top,max_delays_ns,8.695
 sdl_top,period_ns,8.695
-sdl_top,power_mw,265.327
-sdl_top,setup_slack_ns,0.08975
+sdl_top,power_mw,265.529
+sdl_top,setup_slack_ns,0.186035
 sdl_top,synth_cells,15956
 sdl_top,timed_endpoints,14577
-sdl_top,wire_length_um,1.83743e+06
+sdl_top,wire_length_um,1.91291e+06
