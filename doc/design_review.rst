@@ -132,5 +132,5 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
    * - 24
      - Long top nets reached partition inputs with slews up to 1.85 ns, against the partition budget's ``sg13g2_buf_4`` driver, and a partition's hold buffer behind ``cfg_addr`` then took 1.29 ns. Flat setup -0.202 ns while the top's own timing passed.
      - medium
-     - A ``sg13g2_buf_4`` beside every macro pin whose slew is over 0.40 ns, at global routing and in each repair round. Flat setup is now -0.045 ns on the same path. Open: a top-side constraint that holds paths into partition pins to their 30% budget.
-     - Flat timing in ``make signoff`` (runs top-04-signoff and top-05-signoff).
+     - A ``sg13g2_buf_4`` beside every macro pin whose slew is over 0.40 ns, at global routing and in each repair round, which left -0.045 ns. Then a flow limit of 1.0 ns transition on every top net, which buffers the weak gates ahead of the pins, with unchanged cells held in place in the repair rounds so that their reroute does not detour. The same path now has +0.879 ns.
+     - Flat timing in ``make signoff`` (runs top-04-signoff, top-05-signoff and top-06-slew-limit).

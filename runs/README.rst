@@ -164,3 +164,12 @@ Area is the standard cell area.
      - 0
      - 0
      - 405,836
+   * - `top-06-slew-limit <top-06-slew-limit.rst>`_
+     - ``sdl_top``
+     - GDS, sign-off failed only on a stale pending row, flat timing passed
+     - 0.186
+     - 0.000
+     - 0.064
+     - 0
+     - 0
+     - 414,824
