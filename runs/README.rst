@@ -173,3 +173,12 @@ Area is the standard cell area.
      - 0
      - 0
      - 414,824
+   * - `top-07-signoff <top-07-signoff.rst>`_
+     - ``sdl_top``
+     - GDS, SIGNOFF PASS at both levels, flat timing passed
+     - 0.186
+     - 0.000
+     - 0.064
+     - 0
+     - 0
+     - 414,824
