@@ -12,6 +12,7 @@ include flow/detector.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/crosslevel.mk
+include flow/handoff.mk
 
 model:
 	$(MAKE) -C formal

@@ -1,0 +1,79 @@
+Integration notes
+=================
+
+``sdl_top`` is delivered as a hard macro of 3,757.44 x 2,683.80 um with its four ``sdl_detector`` partitions already placed inside it.
+``make handoff`` gathers its views, and the partition's, in ``build/handoff/`` from the routed databases of both levels.
+The views come from the same build as the sign-off runs, so ``make signoff`` should be run first in the same checkout.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``sdl_top.gds``
+     - Layout of the top with the partition's layout as a cell of its own, streamed from the routed DEF with the kit's cell and SRAM layouts
+   * - ``sdl_top.lef``
+     - Abstract with pins and obstructions on every routing layer
+   * - ``sdl_top.v``
+     - Routed netlist, with ``sdl_detector`` as a cell
+   * - ``sdl_top_slow.lib``, ``sdl_top_typ.lib``, ``sdl_top_fast.lib``
+     - Timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAMs at -55 C)
+   * - ``sdl_top_CORNER.spef``
+     - Parasitics of the top's own wires at each corner
+   * - ``sdl_top.func.sdc``, ``sdl_top.shift.sdc``
+     - Sign-off constraints of the two modes
+   * - ``sdl_detector.*``
+     - The partition's GDS, abstract, netlist, timing models, parasitics and constraints, for flat timing
+
+Each timing model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes the slow clock-to-output delays.
+A model times both clocks through their trees from the ports, with ``scan_mode`` and ``scan_en`` at 0, and carries no port delays, driving cells or derates, which the chip's constraints supply.
+The parasitics are the kit's nominal extraction scaled by 1.12 (slow), 1.0 and 0.88 (fast) in capacitance, since the kit gives one rule set only.
+
+Pins and supplies
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``pix0_`` to ``pix3_`` streams
+     - Metal3
+   * - east
+     - ``dma_load_`` and ``dma_drain_`` streams
+     - Metal3
+   * - north
+     - APB, ``apb_pclk``, ``apb_presetn``, ``apb_irq``
+     - Metal2
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - Metal2
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the die, with a pin at each end of every strap on the west and east edges, and the chip's supply must reach them there.
+The static drop inside the macro was measured from those pins, so the chip's own drop up to them adds to it.
+Signals inside the macro use Metal1 to TopMetal1, and the abstract blocks every layer, TopMetal2 included, over the whole die.
+
+Antennas
+--------
+
+Every gate on an input port's net, at both levels, has an antenna diode beside it that is joined on the level's own metal.
+A chip wire of any length to an input pin therefore needs no diode of its own at the pin.
+The stricter reading of the kit's antenna deck and its figures are given in the run records.
+
+Scan
+----
+
+Five chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 are on ``clk_core`` and pass through chain ``k`` of the four partitions in turn, and chain 4 holds the ``apb_pclk`` registers.
+Shift is at 25 MHz with ``scan_mode`` and ``scan_en`` at 1 and both resets held high, as in ``sdl_top.shift.sdc``.
+The chain lengths are in the README.
+
+Open points
+-----------
+
+The GDS has no dummy fill, so the kit's density rules fail until the chip's fill covers the macro (README, Open items).
+Sign-off's DRC of the top ran the kit's main rules without the extra rules.
