@@ -30,8 +30,8 @@ The top's ``final.def`` is byte for byte that of top-06-slew-limit, so the figur
      - 18:22
      - pass: four partition chains (802, 802, 802, 799 registers) and five top chains (3,925, 3,925, 3,925, 3,911, 402), no unknown control output after reset
    * - cross-level checks
-     - CROSSDONE
-     - CROSSRESULT
+     - not finished
+     - flat timing, flat clock tree, floorplan figures and summed drop passed, and the idle-power simulation was cut off when the machine stopped
 
 Top sign-off
 ------------
@@ -85,6 +85,6 @@ Cross-level checks
 
 Flat timing passes in both modes at both corners, with hold at +0.053 ns at the fast corner in ``func``.
 The worst flat setup path is the port path from ``dma_load_tvalid`` (+0.010 ns), whose input delay is referred to the mean clock arrival over the partitions' registers as well. The configuration paths that failed in top-05-signoff have +0.879 ns or more.
-IDLETEXT
+Idle power has no figure from this run, because the machine stopped during its netlist simulation. A repeat of this run at commit e864127, which changed only records, gave the same top ``final.def`` and SIGNOFF PASS at both levels, and was stopped during its scan shift step in favour of top-08-port-diodes.
 
 The kit's density deck and the stricter antenna deck were not run on this build. The stricter deck was run on the GDS of top-06-slew-limit, whose DEF is the same (README, Open items).
