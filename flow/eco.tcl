@@ -46,48 +46,6 @@ if {[file exists $edits]} {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-
-# diodes at the input ports
-# The wire that drives a port from the level above is out of this level's
-# antenna check, so every gate on an input port's net gets a diode beside it,
-# joined on this level's own metal. This comes after repair, which can put new
-# gates on the port. A gate that has a diode of its net within 10 um, from an
-# earlier round or from antenna repair, gets none.
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diode_reach [expr {round(10.0 * $dbu)}]
-set port_diodes 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set gates {}
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getMaster] eq $diode_master} {
-      lappend diodes [$inst getLocation]
-    } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
-      lappend gates $inst
-    }
-  }
-  foreach sink $gates {
-    lassign [$sink getLocation] x y
-    set covered 0
-    foreach location $diodes {
-      lassign $location diode_x diode_y
-      if {abs($diode_x - $x) + abs($diode_y - $y) <= $diode_reach} {
-        set covered 1
-      }
-    }
-    if {$covered} continue
-    set diode [odb::dbInst_create $block $diode_master port_diode_${output_stage}_$port_diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    lappend diodes [list $x $y]
-    incr port_diodes
-  }
-}
-puts "diodes at the input ports: $port_diodes"
 global_connect
 
 # legalization
