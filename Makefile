@@ -12,6 +12,7 @@ include flow/detector.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/crosslevel.mk
+include flow/fill.mk
 include flow/handoff.mk
 
 model:

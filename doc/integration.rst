@@ -15,6 +15,8 @@ Views
      - Contents
    * - ``sdl_top.gds``
      - Layout of the top with the partition's layout as a cell of its own, streamed from the routed DEF with the kit's cell and SRAM layouts
+   * - ``sdl_top_filled.gds``
+     - The same layout with dummy fill for the kit's density rules (``make fill``), in the top cell and in the partition's cell
    * - ``sdl_top.lef``
      - Abstract with pins and obstructions on every routing layer
    * - ``sdl_top.v``
@@ -61,9 +63,9 @@ Signals inside the macro use Metal1 to TopMetal1, and the abstract blocks every 
 Antennas
 --------
 
-Every gate on an input port's net, at both levels, has an antenna diode beside it that is joined on the level's own metal.
-A chip wire of any length to an input pin therefore needs no diode of its own at the pin.
-The stricter reading of the kit's antenna deck and its figures are given in the run records.
+Inside the macro, a diode sits beside each partition input and beside each gate that a partition drives, because the partition's abstract states no antenna areas.
+The top's own input pins have no diode, so a long chip wire to one of them must get its diode from the chip's flow, beside the pin.
+The kit's antenna deck passes, and the figures of a stricter reading of it are in the README.
 
 Scan
 ----
@@ -75,5 +77,6 @@ The chain lengths are in the README.
 Open points
 -----------
 
-The GDS has no dummy fill, so the kit's density rules fail until the chip's fill covers the macro (README, Open items).
+``sdl_top.gds`` is the layout that sign-off judged, and it has no dummy fill.
+``sdl_top_filled.gds`` meets the kit's density rules, but sign-off has not yet judged it, and the timing of both levels was closed without the fill's coupling (README, Open items).
 Sign-off's DRC of the top ran the kit's main rules without the extra rules.

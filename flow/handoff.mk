@@ -18,7 +18,7 @@ handoff_env = TOP_DB=$(TOP_BUILD)/final.odb HANDOFF=$(HANDOFF) CORNER=$(1) PERIO
 	APB_PERIOD_NS=$(HANDOFF_APB_PERIOD_NS) VIEW_LIBS="$(handoff_cell_lib_$(1)) \
 	$(call macro_libs,$(TOP_MACROS),$(handoff_macro_corner_$(1))) $(PARTITION_VIEWS)/sdl_detector_$(1).lib"
 
-HANDOFF_TOP := sdl_top.gds sdl_top.v sdl_top.lef $(foreach corner,$(HANDOFF_CORNERS),sdl_top_$(corner).lib sdl_top_$(corner).spef)
+HANDOFF_TOP := sdl_top.gds sdl_top_filled.gds sdl_top.v sdl_top.lef $(foreach corner,$(HANDOFF_CORNERS),sdl_top_$(corner).lib sdl_top_$(corner).spef)
 HANDOFF_PARTITION := sdl_detector.v sdl_detector.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),sdl_detector_$(corner).lib sdl_detector_$(corner).spef)
 HANDOFF_SDC := $(notdir $(wildcard constraints/*.sdc))
@@ -42,11 +42,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdl_top_$(corner).lib): $(HANDOFF
 
 # copies
 $(HANDOFF)/sdl_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF)/sdl_top_filled.gds: $(TOP_BUILD)/filled.gds
 $(HANDOFF)/sdl_top.v: $(TOP_BUILD)/final.v
 $(HANDOFF)/sdl_detector.gds: $(DETECTOR_BUILD)/final.gds
 $(addprefix $(HANDOFF)/,$(HANDOFF_PARTITION)): $(HANDOFF)/%: $(DETECTOR_VIEWS)/%
 $(addprefix $(HANDOFF)/,$(HANDOFF_SDC)): $(HANDOFF)/%: constraints/%
 
-$(addprefix $(HANDOFF)/,sdl_top.gds sdl_top.v sdl_detector.gds $(HANDOFF_PARTITION) $(HANDOFF_SDC)):
+$(addprefix $(HANDOFF)/,sdl_top.gds sdl_top_filled.gds sdl_top.v sdl_detector.gds $(HANDOFF_PARTITION) $(HANDOFF_SDC)):
 	@mkdir -p $(@D)
 	cp $< $@
