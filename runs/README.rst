@@ -182,3 +182,21 @@ Area is the standard cell area.
      - 0
      - 0
      - 414,824
+   * - `top-08-port-diodes <top-08-port-diodes.rst>`_
+     - ``sdl_detector``
+     - GDS, SIGNOFF PASS with diodes at the input ports, the top stopped in its first repair round (GRT-0183)
+     - 0.390
+     - 0.000
+     - 0.053
+     - 0
+     - 0
+     - 520,624
+   * - `top-09-density-fill <top-09-density-fill.rst>`_
+     - ``sdl_top``
+     - filled GDS of the e864127 build: density deck clean, LVS passed, DRC markers only inside the SRAMs of a partition checked inside
+     -
+     -
+     -
+     -
+     -
+     -

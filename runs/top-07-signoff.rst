@@ -85,6 +85,12 @@ Cross-level checks
 
 Flat timing passes in both modes at both corners, with hold at +0.053 ns at the fast corner in ``func``.
 The worst flat setup path is the port path from ``dma_load_tvalid`` (+0.010 ns), whose input delay is referred to the mean clock arrival over the partitions' registers as well. The configuration paths that failed in top-05-signoff have +0.879 ns or more.
-Idle power has no figure from this run, because the machine stopped during its netlist simulation. A repeat of this run at commit e864127, which changed only records, gave the same top ``final.def`` and SIGNOFF PASS at both levels, and was stopped during its scan shift step in favour of top-08-port-diodes.
+Idle power has no figure from this run, because the machine stopped during its netlist simulation. A repeat of this run at commit e864127, which changed only records, gave the same top ``final.def`` and SIGNOFF PASS at both levels, and was stopped during its scan shift step in favour of top-08-port-diodes. Its idle-power step was then run alone on that build (``make CHECK_STAGE=final idle-power``, 23:00 to 23:44):
+
+.. code-block:: text
+
+   idle: cells 5.886 mW, srams 0.012 mW, total 5.898 mW
+   busy: cells 188.127 mW, srams 85.298 mW, total 273.425 mW
+   PASS idle power: 3.1% of full load in standard cells, at most 15
 
 The kit's density deck and the stricter antenna deck were not run on this build. The stricter deck was run on the GDS of top-06-slew-limit, whose DEF is the same (README, Open items).
