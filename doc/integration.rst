@@ -78,5 +78,5 @@ Open points
 -----------
 
 ``sdl_top.gds`` is the layout that sign-off judged, and it has no dummy fill.
-``sdl_top_filled.gds`` meets the kit's density rules, but sign-off has not yet judged it, and the timing of both levels was closed without the fill's coupling (README, Open items).
+``sdl_top_filled.gds`` passed sign-off's DRC, with the kit's density rules, and its LVS in runs of those checks alone, but not a full sign-off run, and the timing of both levels was closed without the fill's coupling (README, Open items).
 Sign-off's DRC of the top ran the kit's main rules without the extra rules.

@@ -193,7 +193,7 @@ Area is the standard cell area.
      - 520,624
    * - `top-09-density-fill <top-09-density-fill.rst>`_
      - ``sdl_top``
-     - filled GDS of the e864127 build: density deck clean, LVS passed, DRC markers only inside the SRAMs of a partition checked inside
+     - filled GDS of the e864127 build: DRC with the density rules and LVS passed at both levels
      -
      -
      -

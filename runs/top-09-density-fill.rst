@@ -4,6 +4,7 @@ Dummy fill for the density rules
 The GDS of both levels had no dummy fill, so the kit's density deck failed on the top of top-05-signoff (Activ 32.0%, Metal1 24.7% to Metal5 15.7% against 35%, TopMetal1 11.4% and TopMetal2 19.9% against 25%, with windowed misses on every metal).
 ``make fill`` now writes each level's GDS with fill beside the one that sign-off judges (``flow/fill.mk``, ``flow/fill_density.py``).
 This run applied it to the layouts of the repeat of top-07-signoff at commit e864127, whose stages are those of commit 1d71070.
+The checks below read GDS files that ``make fill`` at commit d47ab40 then wrote again byte for byte from the same build.
 
 Method
 ------
@@ -71,7 +72,8 @@ Sign-off's DRC and LVS on the filled layouts (``signoff run ... --only``, own ou
    sdl_detector, density off:  PASS  drc  3 of 3 items passed, 1200 s
                                PASS  lvs  11 of 11 items passed, 456 s
    sdl_top, density on:        FAIL  drc  3 of 4 items passed, 3395 s   rule/metal1_pin_Offgrid only
-                               PASS  lvs  11 of 11 items passed, 759 s
+                               PASS  lvs  11 of 11 items passed, 759 s   partition's run named
+   sdl_top, density on:        PASS  drc  3 of 3 items passed, 1572 s  partition's run named
 
 The top's DRC markers are 12,288 of one rule, ``metal1_pin_Offgrid``, at vertices 1 nm off the 5 nm grid (for example 3527.199, 2507.16):
 
@@ -81,11 +83,11 @@ The top's DRC markers are 12,288 of one rule, ``metal1_pin_Offgrid``, at vertice
    (All features are on a drawing grid of 5 nm)' at (3527.20, 2507.16) in sdl_top ...
 
 Every one of them lies inside one of the 20 SRAM instances, on pin shapes of the kit's cell ``RM_IHPSG13_1P_BLDRV``, and the unfilled top GDS has the same shapes.
-This run's top configuration did not find the partition's passing DRC and LVS run on the filled partition, which had been written outside ``build/signoff``, so the partition was checked inside with its SRAMs instead of as a signed-off block. The first LVS run failed on that alone (``nothing shows that this macro is clean``), and passed once the partition's report was named. The DRC run with the report named was started at 23:57 and had not ended when this record was written.
+This run's top configuration did not find the partition's passing DRC and LVS run on the filled partition, which had been written outside ``build/signoff``, so the partition was checked inside with its SRAMs instead of as a signed-off block. The first LVS run failed on that alone (``nothing shows that this macro is clean``). With the partition's report named in the configuration, as ``make signoff`` finds it under ``build/signoff``, LVS passed and DRC passed with the density rules.
 
 Open points
 -----------
 
-The filled layouts are not yet the ones that ``make signoff`` judges, because that needs a full run with the fill step in the GDS stage of both levels.
+The filled layouts passed DRC and LVS in runs of those checks alone, but they are not yet the ones that ``make signoff`` judges, because that needs a full run with the fill step in the GDS stage of both levels.
 Timing at both levels was closed on parasitics without fill. The partition's Metal2 fill keeps only the kit's 0.43 um from routed wires and its Metal3 fill 0.6 um, where the target could not be met at 1 um, and that coupling is in no timing figure.
 Activ clears its minimum by 0.2 to 0.3%, because it can only go where no cell is placed, so a floorplan change that takes that room will bring it under the limit.
