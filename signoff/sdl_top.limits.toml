@@ -54,3 +54,11 @@ load_ff = 30.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 205000
+
+[[goal]]
+figure = "bench_candidate_interval"
+max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10085000
