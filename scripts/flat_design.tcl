@@ -42,6 +42,25 @@ foreach inst $partitions {
 # the partitions' port budgets are left out, because flat every path inside
 # them starts and ends at registers on the top's own clocks
 set ::clock_tree_built 1
+
+# The top's sign-off sees the partitions and srams as macros and counts the
+# port delays from the mean clock arrival over the top's own registers. Flat,
+# the partitions' registers and the srams would join that mean, so register
+# clock pins are narrowed to the top's own cells until the references below
+# are reported.
+rename ::sta::find_register_clk_pins ::sta::find_every_register_clk_pin
+proc ::sta::find_register_clk_pins {args} {
+  set top [top_instance]
+  set pins {}
+  foreach pin [find_every_register_clk_pin {*}$args] {
+    set inst [$pin instance]
+    if {[$inst parent] eq $top && ![get_property [$inst liberty_cell] is_memory]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 foreach sdc $::env(SDC) {
   sta::redirect_string_begin
   read_sdc $sdc
@@ -52,6 +71,28 @@ foreach sdc $::env(SDC) {
   }
 }
 set_propagated_clock [all_clocks]
+
+# port delay references
+# arrivals are midway between early and late, as the sign-off's sdc.tcl takes them
+set references {}
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure [get_name $clock]] name pins means
+  if {![dict size $means]} {
+    error "$name reaches none of the top's own registers"
+  }
+  set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+  dict set references $name mean $mean
+  set line [format "note %s reference: mean arrival %.3f ns over %d registers of the top" $name $mean [dict size $pins]]
+  foreach key [array names ::clock_arrival::chosen $name,*] {
+    set pin $::clock_arrival::chosen($key)
+    set arrival [sta::time_sta_ui [lindex [dict values [dict get $pins $pin]] 0]]
+    dict set references $name reference_pin $arrival
+    append line [format ", port delays from %s at %.3f ns" [get_full_name $pin] $arrival]
+  }
+  puts $line
+}
+rename ::sta::find_register_clk_pins {}
+rename ::sta::find_every_register_clk_pin ::sta::find_register_clk_pins
 
 # annotation
 # drivers of nets that reach nothing (tree dummy loads, unused inputs) carry

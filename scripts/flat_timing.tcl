@@ -38,6 +38,11 @@ set file [open $out/summary.txt w]
 dict for {name value} $figures {
   puts $file [format "%-22s %.3f" $name $value]
 }
+dict for {clock arrivals} $references {
+  dict for {name value} $arrivals {
+    puts $file [format "%-22s %.3f" ${clock}_${name}_arrival_ns $value]
+  }
+}
 puts $file "partially_annotated    $partial_count"
 close $file
 
