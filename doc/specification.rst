@@ -498,6 +498,16 @@ The top's register for a partition port sits within about 300 um of the port seg
 The same budget serves all four placements, and in shift mode it gives 12 ns of the 40 ns period.
 Top ports have the requirements' delays: pixel inputs 3.5 ns, DMA inputs and outputs 4.3 ns and APB inputs and outputs 9 ns, each port driven by ``sg13g2_buf_4`` and loaded with 30 fF.
 
+Transition limit
+----------------
+
+Both levels hold every net to 1.0 ns of transition in the flow, data and clock alike, while the kit's cells are characterised up to 2.5 ns and sign-off judges that limit.
+At the slow corner a slow edge costs the gate that it drives about a quarter of its own length in delay. A ``sg13g2_buf_4`` into 156 fF takes 0.38 ns behind a 0.17 ns edge, 0.69 ns behind 1.26 ns and 0.90 ns behind 2.51 ns, and a ``sg13g2_nand2_1`` into 39 fF takes 0.29, 0.69 and 0.94 ns.
+At 1.0 ns (11.5% of the ``clk_core`` period) a stage loses at most about 0.3 ns to its input edge, which the 0.3 ns setup uncertainty and the budgets' margins absorb.
+The same limit applies at both levels, so that a partition port and the top net that feeds it are held alike. The port budgets assume a ``sg13g2_buf_4`` into 30 fF, an edge of about 0.1 ns.
+The clock trees are built well inside the limit by their own buffering (``sg13g2_buf_4`` to ``sg13g2_buf_16`` at most 200 um apart, eight sinks a leaf), so the limit binds only on data nets.
+Before the partition took the limit, 172 of its pins were over 1.0 ns (at most 1.83 ns), and the top's ``det_error[0]`` inputs from the four partitions were among the top's 22 pins over it (run top-07-signoff).
+
 Power
 -----
 

@@ -77,7 +77,10 @@ IDLE_POWER_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_P
 	--liberty $(CELL_LIB_TYP) --macro-libs $(call flat_macro_libs,typ)
 
 idle-power: $(FLAT_VIEWS) $(call flat_macro_libs,typ)
-	$(CROSSLEVEL_TIMEOUT) $(PYTHON) scripts/idle_power.py $(IDLE_POWER_ARGS) --out $(CROSSLEVEL_BUILD)/idle_power
+	mkdir -p $(CROSSLEVEL_BUILD)/idle_power
+	$(CROSSLEVEL_TIMEOUT) $(PYTHON) scripts/idle_power.py $(IDLE_POWER_ARGS) --out $(CROSSLEVEL_BUILD)/idle_power \
+		> $(CROSSLEVEL_BUILD)/idle_power/result.txt 2>&1; status=$$?; cat $(CROSSLEVEL_BUILD)/idle_power/result.txt; \
+		test $$status -ne 124 || echo "FAIL could not run: time-out"; exit $$status
 
 # floorplan figures
 FLOORPLAN_PARTITION_DB ?= $(DETECTOR_BUILD)/final.odb

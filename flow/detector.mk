@@ -5,7 +5,7 @@ DETECTOR_JSON := designs/$(DETECTOR).json
 DETECTOR_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DETECTOR_JSON))
 DETECTOR_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DETECTOR_JSON))
 DETECTOR_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-DETECTOR_SDC := constraints/$(DETECTOR).func.sdc constraints/$(DETECTOR).budgets.sdc
+DETECTOR_SDC := constraints/$(DETECTOR).func.sdc constraints/$(DETECTOR).budgets.sdc flow/design_rules.tcl
 DETECTOR_DIR := flow/detector
 DETECTOR_SETTINGS := $(DETECTOR_DIR)/settings.tcl
 DETECTOR_LIBS := $(call macro_libs,$(DETECTOR_MACROS),$(MACRO_CORNER_SLOW))
@@ -91,14 +91,26 @@ $(DETECTOR_BUILD)/final.def $(DETECTOR_BUILD)/final.v $(DETECTOR_BUILD)/final.sp
 DETECTOR_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(DETECTOR_MACROS),$(call macro_view,$(macro),gds,.gds))
 
-$(DETECTOR_BUILD)/final.gds: $(call hashes,$(DETECTOR_BUILD)/final.def flow/gds.py)
+$(DETECTOR_BUILD)/stream.gds: $(call hashes,$(DETECTOR_BUILD)/final.def flow/gds.py)
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DETECTOR_BUILD)/final.def -rd top_name=$(DETECTOR) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(DETECTOR_MACROS))" \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cells="$(DETECTOR_CELL_GDS)" -rd output=$@ \
 		> $(DETECTOR_BUILD)/logs/gds.log 2>&1 || (tail -20 $(DETECTOR_BUILD)/logs/gds.log; false)
 
-$(DETECTOR_BUILD)/reports/final.png: $(call hashes,$(DETECTOR_BUILD)/final.gds flow/layout_image.py)
-	$(KLAYOUT) -zz -r flow/layout_image.py -rd layout=$(DETECTOR_BUILD)/final.gds -rd image=$@ \
+# dummy fill
+# The fill is drawn in the partition's own cell and leaves TopMetal2 to the
+# top, whose supply straps cross the partitions at two phases, so the
+# partition's density is judged on the top.
+DETECTOR_FILL_LAYERS := activ metal1 metal2 metal3 metal4 metal5 topmetal1
+
+$(DETECTOR_BUILD)/final.gds: $(call hashes,$(DETECTOR_BUILD)/stream.gds flow/fill_density.py)
+	$(KLAYOUT) -zz -r flow/fill_density.py -rd input=$(DETECTOR_BUILD)/stream.gds -rd output=$@ \
+		-rd topcell=$(DETECTOR) -rd layers="$(DETECTOR_FILL_LAYERS)" -rd keepout="RM_IHPSG13_*" \
+		-rd threads=$(THREADS) > $(DETECTOR_BUILD)/logs/density_fill.log 2>&1 \
+		|| (tail -20 $(DETECTOR_BUILD)/logs/density_fill.log; false)
+
+$(DETECTOR_BUILD)/reports/final.png: $(call hashes,$(DETECTOR_BUILD)/stream.gds flow/layout_image.py)
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd layout=$(DETECTOR_BUILD)/stream.gds -rd image=$@ \
 		-rd width=900 -rd height=600
 
 # views for the top, one corner a session
@@ -107,7 +119,7 @@ $(DETECTOR_BUILD)/reports/final.png: $(call hashes,$(DETECTOR_BUILD)/final.gds f
 detector_view_env = $(DETECTOR_ENV) SDC_FILES= CORNERS=$(1) MACRO_LIBS_SLOW="$(DETECTOR_LIBS)" \
 	MACRO_LIBS_TYP="$(DETECTOR_LIBS_TYP)" MACRO_LIBS_FAST="$(DETECTOR_LIBS_FAST)"
 
-$(DETECTOR_VIEWS)/sdl_detector.lef: $(call hashes,$(DETECTOR_BUILD)/final.odb flow/views.tcl flow/figures.tcl \
+$(DETECTOR_VIEWS)/sdl_detector.lef: $(call hashes,$(DETECTOR_BUILD)/final.odb flow/views.tcl flow/abstract_antenna.tcl flow/figures.tcl \
 		$(FLOW_COMMON) $(DETECTOR_SETTINGS)) $(DETECTOR_LIBS) $(DETECTOR_LIBS_TYP) $(DETECTOR_LIBS_FAST)
 	$(call run_openroad,$(call detector_view_env,slow),views,$(DETECTOR_BUILD)/logs/views_slow.log)
 	$(call run_openroad,$(call detector_view_env,typ),views,$(DETECTOR_BUILD)/logs/views_typ.log)
@@ -136,7 +148,7 @@ early-detector: $(DETECTOR_BUILD)/place.odb
 
 # full sign-off of the routed partition
 signoff-detector: route-detector
-	signoff run signoff/$(DETECTOR).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DETECTOR)
+	signoff run signoff/$(DETECTOR).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/$(DETECTOR)
 
 clean-detector:
 	rm -rf $(DETECTOR_BUILD) $(HASH_DIR)/$(DETECTOR_BUILD)

@@ -46,6 +46,16 @@ if {[file exists $edits]} {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# diodes at the input ports
+# repair can put new gates on a port's net after the routed diodes
+source flow/port_diodes.tcl
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+lassign [port_diodes $block $diode_master [expr {round($port_diode_reach * $dbu)}] port_diode_$output_stage \
+  $eco_port_diodes] port_diode_count uncovered_gates
+puts "diodes at the input ports: $port_diode_count, gates without one: $uncovered_gates"
+dict set figures "port diodes" $port_diode_count
+dict set figures "bare port gates" $uncovered_gates
 global_connect
 
 # legalization
@@ -169,7 +179,7 @@ puts "detoured nets: [llength $detours]"
 detailed_route -output_drc $reports/$output_stage.drc.rpt -verbose 1
 set round 0
 while {[check_antennas] > 0 && $round < $antenna_iterations} {
-  repair_antennas $antenna_diode
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $reports/$output_stage.drc.rpt -verbose 1
   incr round
 }

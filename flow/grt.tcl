@@ -11,6 +11,16 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# diodes at the input ports, routed with the rest
+source flow/port_diodes.tcl
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_reach [expr {round($port_diode_reach * [$block getDbUnitsPerMicron])}]
+lassign [port_diodes $block $diode_master $diode_reach port_diode_grt 1] port_diode_count
+puts "diodes at the input ports: $port_diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # global route
 sta::redirect_string_begin
 global_route -congestion_report_file $reports/grt.congestion.rpt -verbose
@@ -36,6 +46,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 set file [open $reports/grt.rpt w]
 puts $file "stage            grt"
+puts $file [format "%-16s %d" "port diodes" $port_diode_count]
 write_timing_figures $file
 write_clock_figures $file
 set late [write_sram_clock_figures $file $block]

@@ -4,7 +4,7 @@ TOP_JSON := design.json
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON))
 TOP_PERIOD_NS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_JSON))
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
-TOP_SDC := constraints/$(TOP).func.sdc flow/top/test_inputs.tcl flow/top/design_rules.tcl
+TOP_SDC := constraints/$(TOP).func.sdc flow/top/test_inputs.tcl flow/design_rules.tcl
 TOP_SETTINGS := flow/top/settings.tcl
 
 # partition views
@@ -38,7 +38,7 @@ view_env = PARTITION_DB=$(PARTITION_DB) VIEWS=$(ABSTRACT_VIEWS) PERIOD_NS=$(TOP_
 TOP_STAGE_INPUTS := $(call hashes,$(FLOW_COMMON) $(TOP_SETTINGS) $(TOP_SDC) $(PARTITION_LEF) \
 	$(PARTITION_VIEWS)/sdl_detector_slow.lib)
 
-.PHONY: synth-top views-top place-top route-top signoff-top early-top clean-top
+.PHONY: synth-top views-top place-top route-top signoff-top drc-extra-top early-top clean-top
 
 synth-top: $(TOP_BUILD)/synth.v
 views-top: $(PARTITION_LEF)
@@ -135,20 +135,38 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach macro,$(TOP_MACROS),$(call macro_view,$(macro),gds,.gds)) $(PARTITION_GDS)
 
-$(TOP_BUILD)/final.gds: $(call hashes,$(TOP_BUILD)/final.def flow/gds.py $(PARTITION_GDS) $(PARTITION_LEF))
+$(TOP_BUILD)/stream.gds: $(call hashes,$(TOP_BUILD)/final.def flow/gds.py $(PARTITION_GDS) $(PARTITION_LEF))
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP_BUILD)/final.def -rd top_name=$(TOP) \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(abspath $(PARTITION_LEF))" \
 		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd cells="$(TOP_CELL_GDS)" -rd output=$@ \
 		> $(TOP_BUILD)/logs/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/gds.log; false)
 
-$(TOP_BUILD)/reports/final.png: $(call hashes,$(TOP_BUILD)/final.gds flow/layout_image.py)
-	$(KLAYOUT) -zz -r flow/layout_image.py -rd layout=$(TOP_BUILD)/final.gds -rd image=$@ \
+# dummy fill
+# around the partitions and the srams on every layer, and over the
+# partitions on TopMetal2 between the top's own straps
+$(TOP_BUILD)/final.gds: $(call hashes,$(TOP_BUILD)/stream.gds flow/fill_density.py)
+	$(KLAYOUT) -zz -r flow/fill_density.py -rd input=$(TOP_BUILD)/stream.gds -rd output=$@ \
+		-rd topcell=$(TOP) -rd keepout="RM_IHPSG13_* $(DETECTOR)" -rd threads=$(THREADS) \
+		> $(TOP_BUILD)/logs/density_fill.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/density_fill.log; false)
+
+$(TOP_BUILD)/reports/final.png: $(call hashes,$(TOP_BUILD)/stream.gds flow/layout_image.py)
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd layout=$(TOP_BUILD)/stream.gds -rd image=$@ \
 		-rd width=900 -rd height=640
 
 # full sign-off of the routed top, after the partition's own
 signoff-top: route-top
 	signoff validate signoff/$(TOP).toml
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/$(TOP)
+
+# the top's drc with the kit's extra rules, which a release of over 10,000
+# cells and make signoff leave out, from a copy of the configuration
+TOP_EXTRA_CONFIG := build/signoff_extra/$(TOP).toml
+
+drc-extra-top: route-top
+	mkdir -p $(dir $(TOP_EXTRA_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(TOP_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(TOP_EXTRA_CONFIG)
+	signoff run $(TOP_EXTRA_CONFIG) -j $(SIGNOFF_JOBS) --only drc --out build/signoff/$(TOP)_extra
 
 # constraints before routing, on the synthesized netlist
 early-top: $(TOP_BUILD)/synth.v $(PARTITION_LIBS)

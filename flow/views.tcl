@@ -17,5 +17,6 @@ read_spef $parasitics
 write_timing_model -library_name sdl_detector_$corner -cell_name sdl_detector $views/sdl_detector_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sdl_detector.lef
+  source flow/abstract_antenna.tcl
   write_verilog $views/sdl_detector.v
 }

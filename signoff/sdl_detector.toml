@@ -6,6 +6,11 @@ synth = "build/sdl_detector/synth.v"
 odb = "build/sdl_detector/final.odb"
 gds = "build/sdl_detector/final.gds"
 
+# The partition's TopMetal2 is the top's supply straps, which cross it at
+# two phases, so its density rules are judged on the filled top.
+[decks]
+density = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -6,9 +6,11 @@ synth = "build/sdl_top/synth.v"
 odb = "build/sdl_top/final.odb"
 gds = "build/sdl_top/final.gds"
 
-# the extra rules take the deck past an hour on this die, and a release of
-# over 10,000 cells leaves them out as well
+# The extra rules take the deck past an hour on this die, and a release of
+# over 10,000 cells leaves them out as well. The density rules are judged
+# here, on the filled layout of the whole die, partitions included.
 [decks]
+density = true
 extra_rules = false
 
 [[macro]]

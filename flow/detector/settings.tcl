@@ -66,6 +66,8 @@ set eco_hold_placement 0
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
+set port_diode_reach 10.0
+set eco_port_diodes 1
 
 # extraction
 # the kit's rules are nominal, and its other rule sets lie about 12% either

@@ -44,6 +44,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "antenna cells at the partitions' pins: $diodes"
+
+# diodes at the top's own input ports
+# They go in here, so that the first global route takes them. Placed during
+# the repair rounds, 160 of them stopped the incremental route with GRT-0183
+# (run top-08-port-diodes).
+source flow/port_diodes.tcl
+set diode_reach [expr {round($port_diode_reach * [$block getDbUnitsPerMicron])}]
+lassign [port_diodes $block $diode $diode_reach port_diode_grt 1] port_diode_count
+puts "diodes at the input ports: $port_diode_count"
 global_connect
 detailed_placement
 check_placement -verbose
@@ -83,6 +92,7 @@ set late [write_top_sram_clock_figures $file $block]
 write_area_figures $file $block
 puts $file [format "%-16s %d" overflow $overflow]
 puts $file [format "%-16s %d" "partition diodes" $diodes]
+puts $file [format "%-16s %d" "port diodes" $port_diode_count]
 puts $file [format "%-16s %d" "macro pin buffers" $buffered]
 close $file
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/grt.setup.rpt

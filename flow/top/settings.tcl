@@ -61,7 +61,10 @@ set hold_margin 0.06
 # way, and the sram data inputs came out 0.1 ns over their slew limit.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.06
-set eco_slew_margin 20
+# Repair buffers long nets by their Steiner length, and the routed nets of the
+# strip detour round the partitions, so with a margin of 20% 22 pins stayed
+# over the 1.0 ns limit once extracted (run top-07-signoff).
+set eco_slew_margin 50
 set eco_cap_margin 10
 set macro_pin_slew 0.40
 set macro_pin_buffer sg13g2_buf_4
@@ -77,6 +80,10 @@ set eco_hold_reach 10.0
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
+set port_diode_reach 10.0
+# The repair rounds count the port gates that lack a diode and add none, since
+# cells added there stopped the incremental global route with GRT-0183.
+set eco_port_diodes 0
 
 # extraction
 # the kit's rules are nominal, and its other rule sets lie about 12% either
