@@ -14,9 +14,7 @@ Views
    * - File
      - Contents
    * - ``sdl_top.gds``
-     - Layout of the top with the partition's layout as a cell of its own, streamed from the routed DEF with the kit's cell and SRAM layouts
-   * - ``sdl_top_filled.gds``
-     - The same layout with dummy fill for the kit's density rules (``make fill``), in the top cell and in the partition's cell
+     - Layout of the top with dummy fill, the layout that sign-off judges, with the partition's filled layout as a cell of its own
    * - ``sdl_top.lef``
      - Abstract with pins and obstructions on every routing layer
    * - ``sdl_top.v``
@@ -27,12 +25,35 @@ Views
      - Parasitics of the top's own wires at each corner
    * - ``sdl_top.func.sdc``, ``sdl_top.shift.sdc``
      - Sign-off constraints of the two modes
-   * - ``sdl_detector.*``
-     - The partition's GDS, abstract, netlist, timing models, parasitics and constraints, for flat timing
+   * - ``sdl_detector.gds``, ``sdl_detector.v``, ``sdl_detector_CORNER.spef``
+     - The partition's filled layout, routed netlist and parasitics, for flat timing
+   * - ``sdl_detector.lef``
+     - The partition's abstract, with antenna areas on every signal pin that is connected inside
+   * - ``sdl_detector_CORNER.lib``
+     - The partition's timing models at the same three corners
+   * - ``sdl_detector.func.sdc``, ``sdl_detector.shift.sdc``, ``sdl_detector.budgets.sdc``
+     - The partition's constraints of the two modes, and the port budgets that it is closed against
+   * - ``flat_timing/MODE-CORNER/``
+     - Flat timing across both levels in both modes at the slow and fast corners (summary, path reports and verdicts)
+   * - ``idle_power/``
+     - Idle and full-load power of the workload's two windows
+   * - ``checks.txt``, ``logs/``
+     - One PASS or FAIL line for each checked view, and the log of its check
 
 Each timing model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes the slow clock-to-output delays.
 A model times both clocks through their trees from the ports, with ``scan_mode`` and ``scan_en`` at 0, and carries no port delays, driving cells or derates, which the chip's constraints supply.
 The parasitics are the kit's nominal extraction scaled by 1.12 (slow), 1.0 and 0.88 (fast) in capacitance, since the kit gives one rule set only.
+The flat timing and idle power results are copied as their runs wrote them, and ``make handoff`` stops if they are missing or older than the sign-off netlists of either level.
+
+Every view except the GDS and those results is checked where it is written, and any warning or error fails the check:
+
+* Each abstract is read into OpenROAD with the kit's tech LEF, and its pins must match the ports of its netlist. Every connected signal pin of the partition's abstract must carry antenna data.
+* Each timing model is read into OpenSTA.
+* Each netlist is linked in OpenSTA against the kit's cell models, the SRAM models and the partition's model at the slow corner, with no black box.
+* Each constraint file is read on the linked netlist of its level (the budgets after the partition's functional constraints), and each parasitics file is read onto it.
+
+``make handoff-bad`` gives each check a deliberately broken view and passes only if the check fails on it.
+The GDS is judged by sign-off's DRC and LVS and is not checked again here.
 
 Pins and supplies
 -----------------

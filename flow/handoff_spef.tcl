@@ -1,0 +1,3 @@
+source flow/handoff_netlist.tcl
+
+read_spef $::env(VIEW)
