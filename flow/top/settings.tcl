@@ -61,10 +61,7 @@ set hold_margin 0.06
 # way, and the sram data inputs came out 0.1 ns over their slew limit.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.06
-# Repair buffers long nets by their Steiner length, and the routed nets of the
-# strip detour round the partitions, so with a margin of 20% 22 pins stayed
-# over the 1.0 ns limit once extracted (run top-07-signoff).
-set eco_slew_margin 50
+set eco_slew_margin 20
 set eco_cap_margin 10
 set macro_pin_slew 0.40
 set macro_pin_buffer sg13g2_buf_4
