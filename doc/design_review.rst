@@ -134,3 +134,18 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - medium
      - A ``sg13g2_buf_4`` beside every macro pin whose slew is over 0.40 ns, at global routing and in each repair round, which left -0.045 ns. Then a flow limit of 1.0 ns transition on every top net, which buffers the weak gates ahead of the pins, with unchanged cells held in place in the repair rounds so that their reroute does not detour. The same path now has +0.879 ns.
      - Flat timing in ``make signoff`` (runs top-04-signoff, top-05-signoff and top-06-slew-limit).
+   * - 25
+     - A diode joined to a gate only through a higher metal protects nothing while the lower metals are etched. The kit's deck counts it all the same, so the top passed sign-off with three gates over the ratio of 200 when such diodes are not counted: 360.5 at a hold buffer behind ``u_detector1`` port ``cfg_wdata[7]``, and 208.7 and 206.9 at inputs of linker SRAM bank 1.
+     - medium
+     - A diode on the gate's own cell row beside every gate on an input port's net at both levels, placed before the first global route so that it is wired with the gate's own short net. The partition's repair round adds one for each new gate; the top's rounds count them, since cells added there stopped the incremental route (GRT-0183, run top-08-port-diodes). Antenna repair in every round keeps a 30% ratio margin.
+     - The flow's own ``check_antennas`` with the abstract's antenna data, and the kit's deck through sign-off (run top-10-closure).
+   * - 26
+     - The partition's abstract stated no antenna data, so the top's router and antenna check could not see the gates inside it behind a long top wire.
+     - medium
+     - The views stage writes gate, diffusion and partial metal and cut areas on every partition pin, and fails on a connected pin without them. On the layout of top-07-signoff the top's check then finds ``u_detector1/cfg_wdata[7]`` (324.8) and ``u_detector0/cfg_wdata[11]`` (362.1), which it passed before.
+     - ``make handoff`` reads the abstract back and requires antenna data on every connected pin (``handoff-bad`` shows it failing without). Run top-10-closure.
+   * - 27
+     - Dummy fill was added after extraction, so neither level's timing saw its coupling, and the GDS that sign-off judged had none.
+     - low
+     - Fill is part of the GDS stage at both levels and the top's DRC runs the kit's density rules. Routed wires keep 1 um from fill where the density target allows (Metal4 and above) and the kit's minimum elsewhere. The fill is drawn in the GDS, out of the extractor's sight, so its effect on timing is an estimate (README, Open items).
+     - Sign-off DRC with density and LVS on the filled layout of both levels (run top-10-closure).
