@@ -125,7 +125,8 @@ $(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.
 $(TOP_BUILD)/final.odb: $(call hashes,$(TOP_BUILD)/eco.odb flow/top/final.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV),top/final,$(TOP_BUILD)/logs/final.log)
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb ;
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef: \
+	$(TOP_BUILD)/final.odb ;
 
 # gds from the routed def, the kit's cell and sram layouts and the
 # partition's own gds
