@@ -125,7 +125,8 @@ $(DETECTOR_VIEWS)/sdl_detector.lef: $(call hashes,$(DETECTOR_BUILD)/final.odb fl
 	$(call run_openroad,$(call detector_view_env,typ),views,$(DETECTOR_BUILD)/logs/views_typ.log)
 	$(call run_openroad,$(call detector_view_env,fast),views,$(DETECTOR_BUILD)/logs/views_fast.log)
 
-$(foreach corner,slow typ fast,$(DETECTOR_VIEWS)/sdl_detector_$(corner).lib) $(DETECTOR_VIEWS)/sdl_detector.v: \
+$(foreach corner,slow typ fast,$(DETECTOR_VIEWS)/sdl_detector_$(corner).lib $(DETECTOR_VIEWS)/sdl_detector_$(corner).spef) \
+	$(DETECTOR_VIEWS)/sdl_detector.v: \
 	$(DETECTOR_VIEWS)/sdl_detector.lef ;
 
 # floorplan and scan targets
