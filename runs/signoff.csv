@@ -13,10 +13,10 @@ sdl_detector,core_area_um2,1.87811e+06
 sdl_detector,die_area_um2,1.92091e+06
 sdl_detector,excepted_endpoints,0
 sdl_detector,exceptions,3
-sdl_detector,hold_slack_ns,0.053336
+sdl_detector,hold_slack_ns,0.046929
 sdl_detector,period_ns,8.695
 sdl_detector,power_mw,57.6868
-sdl_detector,setup_slack_ns,0.424642
+sdl_detector,setup_slack_ns,1.31614
 sdl_detector,synth_cells,30071
 sdl_detector,timed_endpoints,16391
 sdl_detector,wire_length_um,1.32859e+06
