@@ -10,7 +10,10 @@ set reports $build/reports
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers
-foreach {layer adjustment} $layer_adjustments {
+if {![info exists eco_layer_adjustments]} {
+  set eco_layer_adjustments $layer_adjustments
+}
+foreach {layer adjustment} $eco_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
