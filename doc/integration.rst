@@ -55,49 +55,172 @@ Every view except the GDS and those results is checked where it is written, and 
 ``make handoff-bad`` gives each check a deliberately broken view and passes only if the check fails on it.
 The GDS is judged by sign-off's DRC and LVS and is not checked again here.
 
-Pins and supplies
------------------
+Outline, pins and supplies
+--------------------------
+
+.. include:: integration_tables.rst
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the whole die, with a pin at each end of every strap on the west and east edges. The chip's grid must connect to them there, on TopMetal2.
+The static drop inside the macro was measured from those pins, so the chip's own drop up to them adds to it.
+Signals inside the macro use Metal1 to TopMetal1, and the abstract blocks every layer, TopMetal2 included, over the whole die.
+
+Clocks
+------
+
+``clk_core`` enters on the south edge and runs up a buffered trunk of about 1.37 mm to one root buffer (``u_clock_root``, ``sg13g2_buf_16``) in the gap at the die centre.
+The root drives five clock gates: one for each detector partition, placed on the side of the root that faces it, and one for the linker on the root itself.
+Below the gates the tree is built with ``sg13g2_buf_4`` to ``sg13g2_buf_16``, at most 200 um apart and eight sinks a leaf.
+``apb_pclk`` enters on the north edge and has a tree of its own. The two clocks are asynchronous, and every crossing between them goes through a synchronizer or a qualified transfer (specification, Tile sequencer and crossings).
+The timing models carry both trees from the ports, so the chip's clock needs no latency of its own for the macro beyond the insertion delays below.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-     - Layer
-   * - west
-     - ``pix0_`` to ``pix3_`` streams
-     - Metal3
-   * - east
-     - ``dma_load_`` and ``dma_drain_`` streams
-     - Metal3
-   * - north
-     - APB, ``apb_pclk``, ``apb_presetn``, ``apb_irq``
-     - Metal2
-   * - south
-     - ``clk_core``, ``rst_core_n``, ``scan_mode``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
-     - Metal2
+   * - Port
+     - Active
+     - Minimum assertion
+     - Release
+   * - ``rst_core_n``
+     - low, asynchronous
+     - 8 ``clk_core`` and 4 ``apb_pclk`` cycles, whichever is longer (80 ns at the nominal clocks)
+     - through a two-stage synchronizer in ``clk_core`` and another in ``apb_pclk``
+   * - ``apb_presetn``
+     - low, asynchronous
+     - 4 ``apb_pclk`` and 8 ``clk_core`` cycles (80 ns)
+     - through a two-stage synchronizer in ``apb_pclk`` and another in ``clk_core``
 
-``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the die, with a pin at each end of every strap on the west and east edges, and the chip's supply must reach them there.
-The static drop inside the macro was measured from those pins, so the chip's own drop up to them adds to it.
-Signals inside the macro use Metal1 to TopMetal1, and the abstract blocks every layer, TopMetal2 included, over the whole die.
-
-Antennas
---------
-
-Inside the macro, a diode sits beside each partition input and beside each gate that a partition drives, because the partition's abstract states no antenna areas.
-The top's own input pins have no diode, so a long chip wire to one of them must get its diode from the chip's flow, beside the pin.
-The kit's antenna deck passes, and the figures of a stricter reading of it are in the README.
+Both clocks must run while either reset is asserted, and when both resets are asserted together they must overlap for at least 80 ns (interface, Clocks and resets).
 
 Scan
 ----
 
-Five chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 3 are on ``clk_core`` and pass through chain ``k`` of the four partitions in turn, and chain 4 holds the ``apb_pclk`` registers.
-Shift is at 25 MHz with ``scan_mode`` and ``scan_en`` at 1 and both resets held high, as in ``sdl_top.shift.sdc``.
-The chain lengths are in the README.
+Five chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` (0 to 3) is on ``clk_core`` and passes through chain ``k`` of ``u_detector0``, ``u_detector1``, ``u_detector2`` and ``u_detector3`` in that order, then through a share of the top's own ``clk_core`` registers. Chain 4 holds the ``apb_pclk`` registers.
+Shift is at 25 MHz with ``scan_mode`` and ``scan_en`` at 1 and both resets held high, as in ``sdl_top.shift.sdc``. No chain mixes clocks, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Registers
+     - Order
+   * - 0 to 3
+     - ``clk_core``
+     - 3,925, 3,925, 3,925 and 3,911 (each holds 802, 802, 802 or 799 of every partition)
+     - ``scan_in[k]``, chain ``k`` of ``u_detector0`` to ``u_detector3``, top registers, ``scan_out[k]``
+   * - 4
+     - ``apb_pclk``
+     - 402
+     - ``scan_in[4]``, APB registers, ``scan_out[4]``
+
+The lengths are those of run top-07-signoff, whose scan shift simulation flushed every chain on the routed netlists.
+
+Port budgets
+------------
+
+The chip drives and loads every top port as the top's constraints assume: a ``sg13g2_buf_4`` driver and a 30 fF load, with the delays below outside the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``pix0_`` to ``pix3_`` streams
+     - ``clk_core``
+     - 3.5
+     - no outputs
+   * - ``dma_load_`` and ``dma_drain_`` streams
+     - ``clk_core``
+     - 4.3
+     - 4.3
+   * - APB
+     - ``apb_pclk``
+     - 9.0
+     - 9.0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk_core``
+     - 2.61
+     - 2.61
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``apb_pclk``
+     - 6.0
+     - 6.0
+
+Delays are counted from the mean clock arrival at the top's own registers, as the sign-off's constraints take them, and the minimum delay is 0.
+
+Inside the macro every partition port has a budget of 30% of the ``clk_core`` period (2.61 ns) outside the partition, with a minimum of 0, counted from the mean clock arrival. The budgets assume the top's register within about 300 um of the partition's port segment, a ``sg13g2_buf_4`` driving the port and 30 fF of load, which leaves the top about 1.5 ns (specification, Timing budgets). They are closed inside the macro and need nothing from the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Direction
+     - Budget outside the partition
+   * - ``pix_*``, ``cfg_*``, ``cand_ready``, ``det_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - input delay up to 2.61 ns
+   * - ``cand_valid``, ``cand_data``, ``det_busy``, ``det_error``, ``scan_out``
+     - out
+     - output delay up to 2.61 ns
+   * - ``clk_core``
+     - in
+     - the partition's own tree, balanced against the top's by delay buffers at the root
+
+Timing and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - partition setup and hold, ``func``
+     - +1.316 ns (slow), +0.047 ns (fast)
+     - top-10-closure
+   * - top setup and hold, ``func``
+     - +0.186 ns (slow), +0.064 ns (fast)
+     - top-07-signoff
+   * - flat timing across both levels, ``func``
+     - setup +0.186 ns at the slow corner with the corrected port reference, hold +0.053 ns at the fast corner
+     - flat timing on the build of the repeat of top-07-signoff
+   * - ``clk_core`` insertion delay and skew, flat
+     - 4.098 ns and 0.553 ns (slow), 1.797 ns and 0.264 ns (fast)
+     - top-07-signoff
+   * - full-load power, typical corner
+     - 265.5 mW (sign-off's workload figure)
+     - top-07-signoff
+   * - idle power of the standard cells
+     - 3.1% of full load
+     - top-07-signoff, on the repeat build at e864127
+   * - static drop, summed over both levels
+     - VDD 0.259%, VSS 0.251%
+     - top-07-signoff
+
+Antennas
+--------
+
+The partition's abstract carries the gate, diffusion and partial metal areas of every pin that is connected inside it, so the top's router and antenna check see the gates behind each partition pin.
+Inside the partition and inside the top, a diode sits beside every gate on an input port's net, placed before the first global route, so a long wire from outside reaches no gate without one. The top also has a diode beside each partition input and beside each gate that a partition drives.
+The top's own abstract carries no antenna data, so the chip's flow sees the macro's input pins as protected by nothing. That is safe, since every gate behind them has its diode, but the chip's check reports nothing for them either.
+
+Fill and density
+----------------
+
+Both GDS files carry dummy fill, and they are the layouts that sign-off judged. The top's DRC runs the kit's density rules on the whole die and passes.
+The partition's fill leaves TopMetal2 to the top, whose straps and fill cross the partitions, so the partition's own GDS does not meet TM2.c alone.
+The chip's flow must not fill inside the macro, which the abstract blocks on every layer.
+Timing at both levels was closed on parasitics without the fill, because the fill is drawn in the GDS after extraction. Its effect is estimated in the README (Open items).
 
 Open points
 -----------
 
-``sdl_top.gds`` is the layout that sign-off judged, and it has no dummy fill.
-``sdl_top_filled.gds`` passed sign-off's DRC, with the kit's density rules, and its LVS in runs of those checks alone, but not a full sign-off run, and the timing of both levels was closed without the fill's coupling (README, Open items).
-Sign-off's DRC of the top ran the kit's main rules without the extra rules.
+* The figures of the top above come from a build without fill and without the closure changes. The closure build's top had not finished its sign-off when this was written (README).
+* Timing was closed without the fill's coupling, which is estimated in the README (Open items).
+* The top's abstract carries no antenna data.
+* Sign-off's DRC of the top ran the kit's main rules without the extra rules.

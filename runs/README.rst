@@ -200,3 +200,12 @@ Area is the standard cell area.
      -
      -
      -
+   * - `top-10-closure <top-10-closure.rst>`_
+     - ``sdl_detector``
+     - filled GDS, SIGNOFF PASS at the release bars with antenna data in the abstract, port diodes and the 1.0 ns limit
+     - 1.316
+     - 0.000
+     - 0.047
+     - 0
+     - 0
+     - 521,950
