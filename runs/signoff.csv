@@ -32,7 +32,7 @@ sdl_top,bench_tile_cycles,200764
 sdl_top,cell_area_um2,414824
 sdl_top,core_area_um2,9.94535e+06
 sdl_top,die_area_um2,1.00842e+07
-sdl_top,excepted_endpoints,1184
+sdl_top,excepted_endpoints,1188
 sdl_top,exceptions,16
 sdl_top,hold_slack_ns,0.064053
 sdl_top,max_delays_ns,8.695
