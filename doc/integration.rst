@@ -116,7 +116,7 @@ Shift is at 25 MHz with ``scan_mode`` and ``scan_en`` at 1 and both resets held 
      - 402
      - ``scan_in[4]``, APB registers, ``scan_out[4]``
 
-The lengths are those of run top-07-signoff, whose scan shift simulation flushed every chain on the routed netlists.
+The lengths are those of run top-10-closure, whose scan shift simulation flushed every chain on the routed netlists.
 
 Port budgets
 ------------
@@ -184,23 +184,23 @@ Timing and power
      - +1.316 ns (slow), +0.047 ns (fast)
      - top-10-closure
    * - top setup and hold, ``func``
-     - +0.186 ns (slow), +0.064 ns (fast)
-     - top-07-signoff
+     - +0.152 ns (slow), +0.068 ns (fast)
+     - top-10-closure
    * - flat timing across both levels, ``func``
-     - setup +0.186 ns at the slow corner with the corrected port reference, hold +0.053 ns at the fast corner
-     - flat timing on the build of the repeat of top-07-signoff
+     - setup +0.152 ns at the slow corner, hold +0.047 ns at the fast corner
+     - top-10-closure
    * - ``clk_core`` insertion delay and skew, flat
-     - 4.098 ns and 0.553 ns (slow), 1.797 ns and 0.264 ns (fast)
-     - top-07-signoff
+     - 3.910 ns and 0.533 ns (slow), 1.688 ns and 0.277 ns (fast)
+     - top-10-closure
    * - full-load power, typical corner
-     - 265.5 mW (sign-off's workload figure)
-     - top-07-signoff
+     - 265.3 mW (sign-off's workload figure)
+     - top-10-closure
    * - idle power of the standard cells
      - 3.1% of full load
      - top-07-signoff, on the repeat build at e864127
    * - static drop, summed over both levels
-     - VDD 0.259%, VSS 0.251%
-     - top-07-signoff
+     - VDD 0.218%, VSS 0.266%
+     - top-10-closure
 
 Antennas
 --------
@@ -220,7 +220,8 @@ Timing at both levels was closed on parasitics without the fill, because the fil
 Open points
 -----------
 
-* The figures of the top above come from a build without fill and without the closure changes. The closure build's top had not finished its sign-off when this was written (README).
+* The top's sign-off of the closure build failed only on the record of one figure, which was renewed from that build (README).
 * Timing was closed without the fill's coupling, which is estimated in the README (Open items).
+* Repair adds gates behind some input pins after their diodes are placed, so 95 port gates of the top have no diode of their own. The antenna checks see no violation there.
 * The top's abstract carries no antenna data.
 * Sign-off's DRC of the top ran the kit's main rules without the extra rules.

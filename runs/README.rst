@@ -209,3 +209,12 @@ Area is the standard cell area.
      - 0
      - 0
      - 521,950
+   * - `top-10-closure <top-10-closure.rst>`_
+     - ``sdl_top``
+     - filled GDS with density rules, every sign-off check passed but the record of excepted endpoints
+     - 0.152
+     - 0.000
+     - 0.068
+     - 0
+     - 0
+     - 415,187
