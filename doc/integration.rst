@@ -206,8 +206,8 @@ Antennas
 --------
 
 The partition's abstract carries the gate, diffusion and partial metal areas of every pin that is connected inside it, so the top's router and antenna check see the gates behind each partition pin.
-Inside the partition and inside the top, a diode sits beside every gate on an input port's net, placed before the first global route, so a long wire from outside reaches no gate without one. The top also has a diode beside each partition input and beside each gate that a partition drives.
-The top's own abstract carries no antenna data, so the chip's flow sees the macro's input pins as protected by nothing. That is safe, since every gate behind them has its diode, but the chip's check reports nothing for them either.
+Inside the partition and inside the top, a diode is placed beside every gate on an input port's net before the first global route, and the partition's repair round adds one for each gate that repair puts there later. The top's repair rounds add none, so 95 gates that repair put behind the top's input pins (hold and repair buffers) have no diode of their own, though the antenna checks find no violation. The top also has a diode beside each partition input and beside each gate that a partition drives.
+The top's own abstract carries no antenna data, so the chip's flow sees no gate behind the macro's input pins, and a long chip wire to one of them needs a diode from the chip's flow beside the pin.
 
 Fill and density
 ----------------
