@@ -197,7 +197,7 @@ Timing and power
      - top-10-closure
    * - idle power of the standard cells
      - 3.1% of full load
-     - top-07-signoff, on the repeat build at e864127
+     - top-10-closure
    * - static drop, summed over both levels
      - VDD 0.218%, VSS 0.266%
      - top-10-closure
@@ -220,7 +220,7 @@ Timing at both levels was closed on parasitics without the fill, because the fil
 Open points
 -----------
 
-* The top's sign-off of the closure build failed only on the record of one figure, which was renewed from that build (README).
+* The top's sign-off of the closure build failed only on the record of one figure. It passed on the same layout once that figure was renewed, but not yet in one clean run (README).
 * Timing was closed without the fill's coupling, which is estimated in the README (Open items).
 * Repair adds gates behind some input pins after their diodes are placed, so 95 port gates of the top have no diode of their own. The antenna checks see no violation there.
 * The top's abstract carries no antenna data.

@@ -7,7 +7,7 @@ Tables load and drain over 64-bit AXI4-Stream between tiles, and the host config
 
 ![Routed top level with its four partitions](runs/top-10-closure.png)
 
-Release 1.0 is not yet signed off from one clean run. Run top-10-closure, a clean `make signoff` at commit 1673297 with dummy fill in the GDS that sign-off judges, the kit's density rules on at the top and both sign-off runs at the release bars, gave SIGNOFF PASS for the partition (30 checks). The top's sign-off passed every one of its checks, DRC with density and LVS on the filled layout included, except the record of one figure: 1,188 endpoints under the constraints' exceptions, where 1,184 were recorded and a count must match. That figure was recorded from the same build (commit 1a05a5d), and the top's sign-off of the same layout at that commit was still running when this was written. The scan shift and four-state simulations, flat timing, the flat clock tree, the floorplan figures and the summed drop passed in the same run, and its idle-power step was still running.
+Release 1.0 is not yet signed off from one clean run. Run top-10-closure, a clean `make signoff` at commit 1673297 with dummy fill in the GDS that sign-off judges, the kit's density rules on at the top and both sign-off runs at the release bars, gave SIGNOFF PASS for the partition (30 checks). The top's sign-off passed every one of its checks, DRC with density and LVS on the filled layout included, except the record of one figure: 1,188 endpoints under the constraints' exceptions, where 1,184 were recorded and a count must match. That figure was recorded from the same build (commit 1a05a5d), and the top's sign-off of the same layout at that commit then gave SIGNOFF PASS with 31 checks at the release bars. The scan shift and four-state simulations, flat timing, the flat clock tree, the floorplan figures, the summed drop and idle power (3.1%) passed in the same run. A single clean `make signoff` that passes at both levels with the renewed record is still to be run.
 The open items below say what is still outside the sign-off.
 
 ## Targets and results
@@ -18,7 +18,7 @@ Run top-10-closure is `make signoff` in a fresh clone at commit 1673297.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` 23 of 23, filled GDS | top-10-closure |
-| Top sign-off, release bars | SIGNOFF PASS | every check passed but `record` (30 of 31), filled GDS, density rules on; the record of excepted endpoints renewed at commit 1a05a5d | top-10-closure |
+| Top sign-off, release bars | SIGNOFF PASS | every check passed but `record` (30 of 31), filled GDS, density rules on; after the record of excepted endpoints was renewed (commit 1a05a5d), SIGNOFF PASS with 31 checks on the same layout | top-10-closure |
 | `clk_core` 115 MHz (8.695 ns), partition | setup and hold >= 0 | setup +1.316 ns, hold +0.047 ns (fast) | top-10-closure |
 | `clk_core` 115 MHz, top | setup and hold >= 0 | setup +0.152 ns, hold +0.068 ns (fast) | top-10-closure |
 | APB 50 MHz, scan shift 25 MHz | setup and hold >= 0 | met in both modes at both levels (shift hold +0.095 ns partition, +0.068 ns top, fast) | top-10-closure |
@@ -32,7 +32,7 @@ Run top-10-closure is `make signoff` in a fresh clone at commit 1673297.
 | Clock skew, flat | at most 0.8 ns | 0.533 ns slow, 0.277 ns fast (`clk_core`) | top-10-closure |
 | Partition utilization | 52% | 52.3% routed | top-10-closure |
 | Plain channels | at most 30 um | 29.76 um, both channels | top-10-closure |
-| Idle standard-cell power | at most 15% of full load | 3.1% (5.886 mW idle against 188.127 mW busy, standard cells); the closure build's step was still running | top-07-signoff, on the repeat build at e864127 |
+| Idle standard-cell power | at most 15% of full load | 3.1% (5.869 mW idle against 187.959 mW busy, standard cells) | top-10-closure |
 | Static IR drop, summed | 3% per rail (partition 2.0%, top 1.0%) | VDD 0.218% (partition 0.073%, top 0.145%), VSS 0.266% (partition 0.086%, top 0.180%) | top-10-closure |
 | Tile time | at most 205,000 cycles | 200,764 cycles (RTL bench) | bench `test=workload`, top-10-closure |
 | Coverage, lines and branches | 90% at both levels | 100% and 100% at both levels (main benches, release bars) | top-10-closure |
@@ -68,7 +68,7 @@ The flow needs the `signoff` command of this machine, which is the project's sig
 ## Open items
 
 Weaknesses and checks not made:
-- The top has no SIGNOFF PASS from one clean run yet. Its closure run failed only on the record of its excepted endpoints, which was then renewed from that build.
+- The top has no SIGNOFF PASS from one clean run yet. Its closure run failed only on the record of its excepted endpoints, which was then renewed from that build, and a sign-off of that same layout at the renewed commit passed. `make signoff` reported the step with the top's sign-off, the scan shift and four-state as failed, because one target of it failed, though both simulations passed. Release 1.0 and its tag wait for one clean run that passes whole.
 - Timing at both levels was closed on parasitics without the fill, which is drawn in the GDS after extraction. For the partition the fill's coupling is estimated at -0.06 ns of setup beside the wires (-0.12 ns at most) and about -0.25 ns for fill above and below, against +1.316 ns of setup, and fast hold gains slightly (estimate from a test build, run top-10-closure, Fill and timing). The top's fill keeps 1 um from its wires on every metal, and its effect was not estimated, against +0.152 ns of setup.
 - Activ clears its 35% minimum by only 0.4 point (35.4% at both levels), because Activ fill can only go where no cell is placed. Shapes down to the kit's 1 um minimum gained 0.1 point, so more margin needs a floorplan change.
 - The top's repair rounds add no diode for a port gate that repair creates after the global route, since cells added there stopped the incremental route with GRT-0183 (run top-08-port-diodes). That abort is a defect of the installed OpenROAD's 3D maze router, which gives up on an edge for which its incremental route finds no path. In this run 95 of the top's port gates (hold and repair buffers behind the input pins) have no diode of their own. The flow's `check_antennas` and the kit's deck through sign-off see no violation.
