@@ -53,11 +53,13 @@ FLAT_CLOCK_RUNS := func-slow func-fast
 CLOCK_LIMITS := LATENCY_LIMIT=5.1 SKEW_LIMIT=0.8
 FLAT_INPUTS := $(FLAT_VIEWS) $(call flat_macro_libs,slow) $(call flat_macro_libs,fast)
 
-.PHONY: crosslevel flat-timing flat-clock idle-power floorplan-figures ir-sum crosslevel-bad \
+.PHONY: crosslevel flat-timing flat-clock fill-timing idle-power floorplan-figures ir-sum crosslevel-bad \
 	$(addprefix flat-timing-,$(FLAT_TIMING_RUNS)) $(addprefix flat-clock-,$(FLAT_CLOCK_RUNS)) \
-	crosslevel-bad-timing crosslevel-bad-clock crosslevel-bad-power crosslevel-bad-floorplan crosslevel-bad-ir
+	$(addprefix fill-timing-,$(FLAT_TIMING_RUNS)) \
+	crosslevel-bad-timing crosslevel-bad-clock crosslevel-bad-power crosslevel-bad-floorplan crosslevel-bad-ir \
+	crosslevel-bad-fill
 
-crosslevel: flat-timing flat-clock idle-power floorplan-figures ir-sum
+crosslevel: flat-timing flat-clock fill-timing idle-power floorplan-figures ir-sum
 
 # flat timing and clock tree
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
@@ -68,6 +70,45 @@ $(addprefix flat-timing-,$(FLAT_TIMING_RUNS)): flat-timing-%: $(FLAT_INPUTS)
 
 $(addprefix flat-clock-,$(FLAT_CLOCK_RUNS)): flat-clock-%: $(FLAT_INPUTS)
 	$(call run_flat,flat_clock,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(CROSSLEVEL_BUILD)/flat_clock/$*,$(CLOCK_LIMITS))
+
+# flat timing with the fill
+# The fill is drawn in the judged GDS after extraction, so sign-off times
+# both levels without it. Here each level's routed database is extracted again
+# with the fill of its judged GDS joined to ground, which errs high against
+# floating fill, and flat timing runs on those parasitics.
+FILL_BUILD := $(CROSSLEVEL_BUILD)/fill
+FILL_CORNERS := $(call corner_name,slow) $(call corner_name,fast)
+fill_spef = $(FILL_BUILD)/$(1)/$(call corner_name,$(2)).spef
+
+# $(1) level, $(2) its build folder, $(3) its extraction rules
+define fill_parasitics
+$(FILL_BUILD)/$(1)/boxes.txt: $(call hashes,$(2)/final.gds scripts/fill_boxes.py)
+	mkdir -p $$(@D)
+	$(KLAYOUT) -zz -r scripts/fill_boxes.py -rd gds=$(2)/final.gds -rd output=$$@ \
+		> $$(@D)/boxes.log 2>&1 || (cat $$(@D)/boxes.log; rm -f $$@; false)
+	cat $$(@D)/boxes.log
+
+$(FILL_BUILD)/$(1)/extracted.txt: $(FILL_BUILD)/$(1)/boxes.txt \
+		$(call hashes,$(2)/final.odb scripts/fill_extract.tcl scripts/fill_parasitics.py)
+	for fill in 1 0; do \
+		env DATABASE=$(2)/final.odb FILL=$$< WITH_FILL=$$$$fill SPEF=$$(@D)/nominal_$$$$fill.spef RCX_RULES=$(3) \
+			$(OPENROAD) scripts/fill_extract.tcl > $$(@D)/extract_$$$$fill.log 2>&1 \
+			|| { tail -20 $$(@D)/extract_$$$$fill.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/fill_parasitics.py --with $$(@D)/nominal_1.spef --without $$(@D)/nominal_0.spef \
+		--signoff $(SIGNOFF_BUILD)/$(1)/parasitics --out $$(@D) $(FILL_CORNERS) > $$@.new; \
+		status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+$(eval $(call fill_parasitics,$(TOP),$(TOP_BUILD),$(TOP_RCX)))
+$(eval $(call fill_parasitics,$(DETECTOR),$(DETECTOR_BUILD),$(DETECTOR_RCX)))
+
+FILL_EXTRACTED := $(FILL_BUILD)/$(TOP)/extracted.txt $(FILL_BUILD)/$(DETECTOR)/extracted.txt
+fill-timing: $(addprefix fill-timing-,$(FLAT_TIMING_RUNS))
+
+$(addprefix fill-timing-,$(FLAT_TIMING_RUNS)): fill-timing-%: $(FLAT_INPUTS) $(FILL_EXTRACTED)
+	$(call run_flat,flat_timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(CROSSLEVEL_BUILD)/fill_timing/$*,\
+		TOP_SPEF=$(call fill_spef,$(TOP),$(lastword $(subst -, ,$*))) \
+		PARTITION_SPEF=$(call fill_spef,$(DETECTOR),$(lastword $(subst -, ,$*))))
 
 # idle power
 # the workload's idle and busy windows on the netlists of both levels, at the
@@ -102,7 +143,8 @@ ir-sum:
 # each script must fail on its own input, with its own verdict
 BAD := $(CROSSLEVEL_BUILD)/bad
 
-crosslevel-bad: crosslevel-bad-timing crosslevel-bad-clock crosslevel-bad-power crosslevel-bad-floorplan crosslevel-bad-ir
+crosslevel-bad: crosslevel-bad-timing crosslevel-bad-clock crosslevel-bad-power crosslevel-bad-floorplan crosslevel-bad-ir \
+	crosslevel-bad-fill
 
 # a clk_core period of 4 ns cannot be met
 crosslevel-bad-timing: $(FLAT_INPUTS)
@@ -144,3 +186,10 @@ crosslevel-bad-ir:
 	$(PYTHON) scripts/ir_sum.py --partition $(BAD)/ir.rpt --top $(BAD)/ir.rpt > $(BAD)/ir.log; \
 		status=$$?; cat $(BAD)/ir.log; \
 		test $$status -eq 2 && grep -q "^FAIL could not run: unparsed" $(BAD)/ir.log
+
+# the partition's GDS before fill
+crosslevel-bad-fill:
+	mkdir -p $(BAD)
+	$(KLAYOUT) -zz -r scripts/fill_boxes.py -rd gds=$(DETECTOR_BUILD)/stream.gds -rd output=$(BAD)/boxes.txt \
+		> $(BAD)/fill.log 2>&1; status=$$?; tail -2 $(BAD)/fill.log; \
+		test $$status -ne 0 && grep -q "has no fill" $(BAD)/fill.log

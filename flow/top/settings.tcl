@@ -59,7 +59,11 @@ set hold_margin 0.06
 # repair on extracted wires
 # Rerouting after repair moves the extracted figures by up to 40 ps either
 # way, and the sram data inputs came out 0.1 ns over their slew limit.
-set eco_setup_margin 0.05
+# The fill is drawn after extraction. Extracted with the judged GDS's fill
+# joined to ground, the top's worst setup path lost 0.168 ns (+0.152 to
+# -0.016 ns, run top-11-fill-timing), so the rounds repair setup to 0.25 ns
+# without fill, which leaves the 10 endpoints then under it room for the fill.
+set eco_setup_margin 0.25
 set eco_hold_margin 0.06
 set eco_slew_margin 20
 set eco_cap_margin 10
