@@ -146,6 +146,6 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - ``make handoff`` reads the abstract back and requires antenna data on every connected pin (``handoff-bad`` shows it failing without). Run top-10-closure.
    * - 27
      - Dummy fill was added after extraction, so neither level's timing saw its coupling, and the GDS that sign-off judged had none.
-     - low
-     - Fill is part of the GDS stage at both levels and the top's DRC runs the kit's density rules. Routed wires keep 1 um from fill where the density target allows (Metal4 and above) and the kit's minimum elsewhere. The fill is drawn in the GDS, out of the extractor's sight, so its effect on timing is an estimate (README, Open items).
-     - Sign-off DRC with density and LVS on the filled layout of both levels (run top-10-closure).
+     - medium
+     - Fill is part of the GDS stage at both levels and the top's DRC runs the kit's density rules. Routed wires keep 1 um from fill where the density target allows (Metal4 and above) and the kit's minimum elsewhere. ``make fill-timing`` extracts each routed database again with the judged GDS's fill joined to ground and runs flat timing on it: on the closure build it added 11.7% of wire capacitance in the partition and 4.6% in the top, and func slow setup fell from +0.152 to -0.016 ns at one endpoint. The top's repair rounds now repair setup to 0.25 ns in place of 0.05.
+     - Sign-off DRC with density and LVS on the filled layout of both levels (run top-10-closure). Flat timing with fill in ``make crosslevel``, and ``crosslevel-bad-fill`` (run top-11-fill-timing).
