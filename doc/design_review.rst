@@ -146,6 +146,6 @@ Bench runs are named by their plusargs (``test=...``) and flow runs by their rec
      - ``make handoff`` reads the abstract back and requires antenna data on every connected pin (``handoff-bad`` shows it failing without). Run top-10-closure.
    * - 27
      - Dummy fill was added after extraction, so neither level's timing saw its coupling, and the GDS that sign-off judged had none.
-     - low
-     - Fill is part of the GDS stage at both levels and the top's DRC runs the kit's density rules. Routed wires keep 1 um from fill where the density target allows (Metal4 and above) and the kit's minimum elsewhere. The fill is drawn in the GDS, out of the extractor's sight, so its effect on timing is an estimate (README, Open items).
-     - Sign-off DRC with density and LVS on the filled layout of both levels (run top-10-closure).
+     - medium
+     - Fill is part of the GDS stage at both levels and the top's DRC runs the kit's density rules. Routed wires keep 1 um from fill where the density target allows (Metal4 and above) and the kit's minimum elsewhere. The fill is drawn in the GDS, out of the extractor's sight. Extracted again with the fill joined to ground, the top's worst setup path reads -0.016 ns, which stays open in this release (README, Open items).
+     - Sign-off DRC with density and LVS on the filled layout of both levels (runs top-10-closure, top-12-release). Flat timing with the fill joined to ground (run top-11-fill-timing).

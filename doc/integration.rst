@@ -116,7 +116,7 @@ Shift is at 25 MHz with ``scan_mode`` and ``scan_en`` at 1 and both resets held 
      - 402
      - ``scan_in[4]``, APB registers, ``scan_out[4]``
 
-The lengths are those of run top-10-closure, whose scan shift simulation flushed every chain on the routed netlists.
+The lengths are those of run top-12-release, whose scan shift simulation flushed every chain on the routed netlists.
 
 Port budgets
 ------------
@@ -182,25 +182,25 @@ Timing and power
      - Run
    * - partition setup and hold, ``func``
      - +1.316 ns (slow), +0.047 ns (fast)
-     - top-10-closure
+     - top-12-release
    * - top setup and hold, ``func``
      - +0.152 ns (slow), +0.068 ns (fast)
-     - top-10-closure
+     - top-12-release
    * - flat timing across both levels, ``func``
      - setup +0.152 ns at the slow corner, hold +0.047 ns at the fast corner
-     - top-10-closure
+     - top-12-release
    * - ``clk_core`` insertion delay and skew, flat
      - 3.910 ns and 0.533 ns (slow), 1.688 ns and 0.277 ns (fast)
-     - top-10-closure
+     - top-12-release
    * - full-load power, typical corner
      - 265.3 mW (sign-off's workload figure)
-     - top-10-closure
+     - top-12-release
    * - idle power of the standard cells
      - 3.1% of full load
-     - top-10-closure
+     - top-12-release
    * - static drop, summed over both levels
      - VDD 0.218%, VSS 0.266%
-     - top-10-closure
+     - top-12-release
 
 Antennas
 --------
@@ -215,13 +215,12 @@ Fill and density
 Both GDS files carry dummy fill, and they are the layouts that sign-off judged. The top's DRC runs the kit's density rules on the whole die and passes.
 The partition's fill leaves TopMetal2 to the top, whose straps and fill cross the partitions, so the partition's own GDS does not meet TM2.c alone.
 The chip's flow must not fill inside the macro, which the abstract blocks on every layer.
-Timing at both levels was closed on parasitics without the fill, because the fill is drawn in the GDS after extraction. Its effect is estimated in the README (Open items).
+Timing at both levels was closed on parasitics without the fill, because the fill is drawn in the GDS after extraction. With the fill joined to ground in the extraction, the top's worst setup path reads -0.016 ns in flat timing, an upper bound of the fill's coupling (README, Open items).
 
 Open points
 -----------
 
-* The top's sign-off of the closure build failed only on the record of one figure. It passed on the same layout once that figure was renewed, but not yet in one clean run (README).
-* Timing was closed without the fill's coupling, which is estimated in the README (Open items).
+* Timing was closed without the fill's coupling. With the fill joined to ground, one top endpoint reads -0.016 ns of setup (README, Open items).
 * Repair adds gates behind some input pins after their diodes are placed, so 95 port gates of the top have no diode of their own. The antenna checks see no violation there.
 * The top's abstract carries no antenna data.
-* Sign-off's DRC of the top ran the kit's main rules without the extra rules.
+* Sign-off's DRC of the top runs the kit's main rules and density. The extra rules passed on the same layout in a run of their own.

@@ -218,3 +218,21 @@ Area is the standard cell area.
      - 0
      - 0
      - 415,187
+   * - `top-11-fill-timing <top-11-fill-timing.rst>`_
+     - both, flat
+     - the layout of top-10-closure timed with its fill joined to ground, its extra DRC rules and its SRAM antenna ratios
+     - -0.016
+     - -0.016
+     - 0.062
+     -
+     - 0
+     - 415,187
+   * - `top-12-release <top-12-release.rst>`_
+     - both
+     - release 1.0, one clean ``make signoff`` with SIGNOFF PASS at both levels and every step passed
+     - 0.152
+     - 0.000
+     - 0.047
+     - 0
+     - 0
+     - 415,187
