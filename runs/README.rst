@@ -227,3 +227,21 @@ Area is the standard cell area.
      -
      - 0
      - 415,187
+   * - `top-12-release <top-12-release.rst>`_
+     - both
+     - release 1.0, one clean ``make signoff`` with SIGNOFF PASS at both levels and every step passed
+     - 0.152
+     - 0.000
+     - 0.047
+     - 0
+     - 0
+     - 415,187
+   * - `top-13-fill-margin <top-13-fill-margin.rst>`_
+     - both
+     - the top's repair rounds to 0.25 ns of setup, fill timing in make signoff; every step passed but the top's record of its setup slack
+     - 0.414
+     - 0.000
+     - 0.063
+     - 0
+     - 0
+     - 415,160

@@ -34,11 +34,11 @@ sdl_top,core_area_um2,9.94535e+06
 sdl_top,die_area_um2,1.00842e+07
 sdl_top,excepted_endpoints,1188
 sdl_top,exceptions,16
-sdl_top,hold_slack_ns,0.064053
+sdl_top,hold_slack_ns,0.069257
 sdl_top,max_delays_ns,8.695
 sdl_top,period_ns,8.695
 sdl_top,power_mw,265.529
-sdl_top,setup_slack_ns,0.186035
+sdl_top,setup_slack_ns,0.414005
 sdl_top,synth_cells,15956
 sdl_top,timed_endpoints,14577
 sdl_top,wire_length_um,1.91291e+06

@@ -1,8 +1,8 @@
 Fill timing, extra DRC rules and SRAM antenna ratios on the closure build
 =========================================================================
 
-These are measurements on the build of run top-10-closure (commit 1673297), made after it, with the scripts of commit 67b93e7 (``make fill-timing``) run from a checkout whose ``build/`` links that build.
-They judge the layout that top-10-closure signed off. None of them changed it.
+These are measurements on the build of run top-10-closure (commit 1673297), made after it, with the scripts of commit 67b93e7 (``make fill-timing``, on the main line after release 1.0) run from a checkout whose ``build/`` links that build.
+They judge the layout that top-10-closure signed off, which is byte for byte the layout of release 1.0 (run top-12-release). None of them changed it.
 
 Fill and timing
 ---------------
@@ -59,8 +59,8 @@ Under fill joined to ground, 6 endpoints of func slow have less than 0.05 ns and
 Hold improves at the slow corner and moves by at most 15 ps at the fast corner, where it stays positive.
 
 The cause is a setup margin of 0.05 ns in the top's repair rounds, which left the top's worst path 0.152 ns from the period with no allowance for the fill.
-Commit 67b93e7 raises that margin to 0.25 ns, which works on the 10 endpoints under it, and makes ``make fill-timing`` part of ``make crosslevel``, so that a clean run fails on a fill-induced miss.
-``make crosslevel-bad-fill`` runs the fill reader on the partition's GDS before fill, where it fails with "has no fill".
+Commit 67b93e7, after release 1.0, raises that margin to 0.25 ns, which works on the 10 endpoints under it, and makes ``make fill-timing`` part of ``make crosslevel``, so that a clean run fails on a fill-induced miss.
+There, ``make crosslevel-bad-fill`` runs the fill reader on the partition's GDS before fill, where it fails with "has no fill".
 
 The top's extra DRC rules
 -------------------------
