@@ -77,6 +77,7 @@ Hand-off
 --------
 
 ``make handoff`` on this build gave 21 of 21 view checks passed (the LEF, Liberty at three corners, SPEF at three corners, netlists and SDC of both levels), with the flat timing reports and the idle-power result copied from the runs above.
+After tagging, ``.ci/run`` in a fresh clone at ``v1.0`` (commit ce6487f) with an empty HOME passed its 8 checks (lock, function checks of both levels, partition flow to global placement with the floorplan check and its bad input, early sign-off of both levels).
 
 What stays open
 ---------------
