@@ -15,7 +15,7 @@ Its one change to the flow is a setup margin of 0.25 ns in place of 0.05 in the 
    make signoff: failed: signoff-top scan-shift four-state
 
 The partition is byte for byte that of top-12-release. The top's sign-off failed only on its record: setup slack 0.41401 ns against 0.18604 recorded, which the margin moved by more than 2% of the period.
-That was foreseeable and should have been renewed before the run. It was renewed from this build (``--record --only slack``, setup 0.414005 and hold 0.069257 ns), and the top's full sign-off of this layout was run again at the release bars (see below). This run is not a clean pass.
+That was foreseeable and should have been renewed before the run. It was renewed from this build (``--record --only slack``, setup 0.414005 and hold 0.069257 ns), and the top's full sign-off of this layout was run again at the release bars from 14:51 to 15:39. It gave ``SIGNOFF PASS sdl_top: 31 passed`` with ``record`` 24 of 24. This run is still not a clean pass as a whole.
 
 .. list-table::
    :header-rows: 1

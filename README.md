@@ -22,7 +22,7 @@ Open, with reasons under Open items: the fill's coupling is outside the timing t
 
 Commit 67b93e7 repairs the top's setup to 0.25 ns in place of 0.05 and adds `make fill-timing` to `make crosslevel`, which times both levels flat with the judged GDS's fill joined to ground in the extraction.
 In run top-13-fill-margin, a clean `make signoff` at that commit, the top's setup went from +0.152 to +0.414 ns, and from -0.016 to +0.273 ns with the fill, for 27 um2 less cell area. Every cross-level step passed, the fill timing included.
-The top's sign-off of that run failed only on its record, because the margin moved the recorded setup slack by more than 2% of the period. The record was renewed from that build, so the main line has no clean `make signoff` that passes whole yet, and release 1.0 stays the signed-off layout.
+The top's sign-off of that run failed only on its record, because the margin moved the recorded setup slack by more than 2% of the period. The record was renewed from that build, and the top's sign-off of the same layout then gave SIGNOFF PASS with 31 checks at the release bars. The main line has no clean `make signoff` that passes whole yet, so release 1.0 stays the signed-off layout.
 
 ## Targets and results
 
