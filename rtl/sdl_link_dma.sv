@@ -6,7 +6,6 @@ module sdl_link_dma (
   input  logic             load_start,
   input  logic             drain_start,
   output logic             clear_done,
-  output logic             load_done,
   output logic             drain_done,
   output logic             dma_error,
 
@@ -69,13 +68,11 @@ module sdl_link_dma (
       reading <= 1'b0;
       index <= '0;
       clear_done <= 1'b0;
-      load_done <= 1'b0;
       drain_done <= 1'b0;
       dma_error <= 1'b0;
       flight_valid <= '0;
     end else begin
       clear_done <= clear_last;
-      load_done <= beat && final_word;
       drain_done <= pop && drain_last;
       flight_valid <= {flight_valid[2:1], issue};
 

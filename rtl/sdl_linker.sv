@@ -15,7 +15,6 @@ module sdl_linker (
   input  logic         pixel_phase,
   input  logic         drain_start,
   output logic         clear_done,
-  output logic         load_done,
   output logic         drain_done,
   output logic         idle,
 
@@ -249,7 +248,6 @@ module sdl_linker (
     .load_start     (load_start),
     .drain_start    (drain_start),
     .clear_done     (clear_done),
-    .load_done      (load_done),
     .drain_done     (drain_done),
     .dma_error      (dma_error),
     .load_valid     (load_valid),

@@ -35,7 +35,6 @@ module sdl_tile_sequencer (
   output logic         pixel_phase,
   output logic         drain_start,
   input  logic         clear_done,
-  input  logic         load_done,
   input  logic         drain_done,
   input  logic         linker_idle,
 
@@ -218,8 +217,12 @@ module sdl_tile_sequencer (
           end
         end
 
+        // the pixel phase starts one cycle after the port takes the last
+        // load beat, so the beat sampled at the next edge is the first one
+        // taken. The last load writes then still wait in the dma slices,
+        // far ahead of the first candidate.
         LOAD: begin
-          if (load_done) begin
+          if (load_count[11]) begin
             phase <= PIXEL;
           end
         end

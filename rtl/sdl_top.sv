@@ -173,7 +173,6 @@ module sdl_top (
   logic         pixel_phase;
   logic         drain_start;
   logic         clear_done;
-  logic         load_done;
   logic         drain_done;
   logic         linker_idle;
   logic         load_beat;
@@ -213,7 +212,6 @@ module sdl_top (
     .pixel_phase        (pixel_phase),
     .drain_start        (drain_start),
     .clear_done         (clear_done),
-    .load_done          (load_done),
     .drain_done         (drain_done),
     .linker_idle        (linker_idle),
     .load_beat          (load_beat),
@@ -630,7 +628,6 @@ module sdl_top (
     .pixel_phase    (pixel_phase),
     .drain_start    (drain_start),
     .clear_done     (clear_done),
-    .load_done      (load_done),
     .drain_done     (drain_done),
     .idle           (linker_idle),
     .cand_valid     (candidate_valid),

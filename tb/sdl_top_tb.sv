@@ -197,6 +197,7 @@ module sdl_top_tb;
   logic load_fire = 1'b0;
   logic load_junk = 1'b0;
   logic load_window = 1'b0;
+  logic pixels_at_load_end = 1'b0;
   int load_sent = 0;
   int load_gap_chance = 0;
   int unsigned load_gap_state = 1;
@@ -416,6 +417,9 @@ module sdl_top_tb;
     load_fire = 1'b0;
     if (taken && load_active) begin
       load_sent++;
+      // the pixel phase takes beats from the edge after the last load beat, so junk ends on that beat's edge
+      if (load_sent == WORDS - 1 && junk_outside)
+        junk_pixels = 1'b0;
       if (load_sent == WORDS) begin
         load_window = 1'b0;
         load_junk_left = load_junk_count;
@@ -465,6 +469,13 @@ module sdl_top_tb;
       step_source(channel);
     step_load();
     step_drain();
+    // the streams start with the beat sampled at the edge after the last load beat
+    if (pixels_at_load_end && load_sent == WORDS) begin
+      pixels_at_load_end = 1'b0;
+      start_sources();
+      for (int channel = 0; channel < 4; channel++)
+        step_source(channel);
+    end
   end
 
   // core side checks, just ahead of each clk_core edge
@@ -1113,9 +1124,8 @@ module sdl_top_tb;
     drained = 0;
     first_drain_cycle = -1;
     start_case();
+    pixels_at_load_end = 1'b1;
     run_load();
-    core_cycles(pixel_wait);
-    start_sources();
     for (int k = 0; k < 2 * BEATS && !sources_done(); k++)
       @(negedge clk_core);
     for (int k = 0; k < 60000 && drained < WORDS; k++)

@@ -258,29 +258,27 @@ module four_state_tb #(
 
   // linker outputs as seen inside the top
   if (LINKER_PROBES) begin : linker_probes
-    int probe_index [8];
+    int probe_index [7];
 
     initial begin
       probe_index[0] = declare("u_linker.idle", 1, 1'b0);
       probe_index[1] = declare("u_linker.clear_done", 1, 1'b0);
-      probe_index[2] = declare("u_linker.load_done", 1, 1'b0);
-      probe_index[3] = declare("u_linker.drain_done", 1, 1'b0);
-      probe_index[4] = declare("u_linker.cand_ready", 4, 1'b0);
-      probe_index[5] = declare("u_linker.load_ready", 1, 1'b0);
-      probe_index[6] = declare("u_linker.drain_valid", 1, 1'b0);
-      probe_index[7] = declare("u_linker.dma_error", 1, 1'b0);
+      probe_index[2] = declare("u_linker.drain_done", 1, 1'b0);
+      probe_index[3] = declare("u_linker.cand_ready", 4, 1'b0);
+      probe_index[4] = declare("u_linker.load_ready", 1, 1'b0);
+      probe_index[5] = declare("u_linker.drain_valid", 1, 1'b0);
+      probe_index[6] = declare("u_linker.dma_error", 1, 1'b0);
     end
 
     always @(negedge clk_core) begin
       if (checking) begin
         sample(probe_index[0], top.dut.u_linker.idle);
         sample(probe_index[1], top.dut.u_linker.clear_done);
-        sample(probe_index[2], top.dut.u_linker.load_done);
-        sample(probe_index[3], top.dut.u_linker.drain_done);
-        sample(probe_index[4], top.dut.u_linker.cand_ready);
-        sample(probe_index[5], top.dut.u_linker.load_ready);
-        sample(probe_index[6], top.dut.u_linker.drain_valid);
-        sample(probe_index[7], top.dut.u_linker.dma_error);
+        sample(probe_index[2], top.dut.u_linker.drain_done);
+        sample(probe_index[3], top.dut.u_linker.cand_ready);
+        sample(probe_index[4], top.dut.u_linker.load_ready);
+        sample(probe_index[5], top.dut.u_linker.drain_valid);
+        sample(probe_index[6], top.dut.u_linker.dma_error);
       end
     end
   end
