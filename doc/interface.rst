@@ -27,10 +27,11 @@ Clocks and resets
      - in
      - APB reset, active low, asserted asynchronously, released through a two-stage synchronizer.
 
-Both clocks must run while either reset is asserted.
+``apb_pclk`` may run at any frequency from 1 to 50 MHz.
+Both clocks must run while either reset is asserted, and ``apb_pclk`` also from a ``START`` write until ``STATUS.BUSY`` falls.
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and 4 ``apb_pclk`` cycles, whichever is longer (80 ns at the nominal clocks).
 ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles and 8 ``clk_core`` cycles (80 ns).
-When both are asserted together they must overlap for at least 80 ns.
+When both are asserted together they must overlap for at least 4 ``apb_pclk`` and 8 ``clk_core`` cycles (80 ns at the nominal clocks).
 These lengths cover the reset synchronizers, the two-register reset pipeline to the detectors, the detectors' own synchronous reset and one round trip of the start handshake.
 
 Effect of each reset
@@ -43,7 +44,7 @@ Effect of each reset
      - Core side
      - APB side
    * - ``rst_core_n`` alone
-     - A tile in progress is aborted. Detectors, linker and counters return to idle. ``dma_load_tready`` and ``dma_drain_tvalid`` are low, pixel beats are ignored. The table contents are undefined afterwards.
+     - A tile in progress is aborted. A core reset that begins before ``DONE`` is set aborts the tile, also after its last drain beat. Detectors, linker and counters return to idle. ``dma_load_tready`` and ``dma_drain_tvalid`` are low, pixel beats are ignored. The table contents are undefined afterwards.
      - Registers keep their values. ``STATUS.CORE_IN_RESET`` reads 1 while the core is in reset, ``STATUS.CORE_RESET_SEEN`` is set, ``STATUS.BUSY`` falls, and ``STATUS.DONE`` is not set. A ``START`` write ends with ``apb_pslverr``.
    * - ``apb_presetn`` alone
      - A tile already started runs to completion with the configuration it copied. A start whose configuration copy overlapped the APB reset is discarded, and a ``START`` written just before the reset may be lost.
@@ -84,8 +85,8 @@ Beat ``n`` of a tile carries plane ``p = n mod 3``, column ``x = (n div 3) mod 2
 
 Beats are taken only in the pixel phase of a tile (see Tile sequence).
 Beats outside it, and beats while the core is in reset, are ignored.
-The four streams may be skewed against each other by up to 768 beats (one line).
-Within that skew, and with at most 2,048 candidates a tile and two spots in any 8x8-pixel cell, no candidate is dropped.
+The four streams may be skewed against each other by up to 768 beats (one line): no stream is ever more than 768 beats ahead of another.
+Within that skew, and with at most 2,048 candidates a tile and at most two candidates, over all channels, in any cell of the table (positions after the round's offset), no candidate is dropped.
 
 Stream errors
 ~~~~~~~~~~~~~
@@ -104,7 +105,7 @@ The errors below are reported per channel in ``STATUS.DET_ERROR`` after the tile
      - ``tlast`` is set on a beat other than ``x = 255, p = 2``, or clear on such a beat.
    * - 1
      - ``FRAME``
-     - a beat arrives before the channel's first ``tuser`` beat (the beat is dropped), ``tuser`` is set on a beat other than beat 0 (the beat counts as an ordinary beat), or a beat arrives after beat 196,607 (the beat is dropped).
+     - a beat arrives before the channel's first ``tuser`` beat (the beat is dropped), ``tuser`` is set on a beat other than beat 0 (the beat counts as an ordinary beat), or a beat arrives after beat 196,607 (the beat is dropped). A dropped beat sets ``FRAME`` only.
    * - 2
      - ``OVERFLOW``
      - a candidate was dropped because the channel's candidate queue (32 entries) was full.
@@ -228,9 +229,9 @@ A tile is one round of one 256x256 field.
 1. The host writes the configuration and then ``CTRL.START``. ``STATUS.BUSY`` rises at once.
 2. The core copies the configuration and writes it into the four detectors (about 20 cycles).
 3. In round 0 the table is cleared (512 cycles). In rounds 1 to 5 the table is loaded from ``dma_load_`` (2,048 beats).
-4. Pixel phase. The four pixel streams are taken. It ends when every channel has received its 196,608 beats and all candidates are linked.
+4. Pixel phase. The four pixel streams are taken. Beats are taken from the ``clk_core`` edge after the last load beat in rounds 1 to 5, and in round 0 from the 535th or 536th ``clk_core`` edge after the ``apb_pclk`` edge that ends the ``START`` write. It ends when every channel has received its 196,608 beats and all candidates are linked.
 5. The table is sent on ``dma_drain_`` (2,048 beats).
-6. ``STATUS.BUSY`` falls and ``STATUS.DONE`` is set, with the tile's counts and errors in their registers.
+6. The core's busy flag falls at the ``clk_core`` edge after the last drain beat, and ``STATUS.BUSY`` falls and ``STATUS.DONE`` is set three or four ``apb_pclk`` cycles later, with the tile's counts and errors in their registers.
 
 With every stream at one beat a cycle and the pixel streams starting when the load ends, a tile takes at most 205,000 cycles from the first load beat to the last drain beat.
 A tile that never receives its pixels does not end. It is ended by ``rst_core_n``.
@@ -240,6 +241,7 @@ APB registers
 
 APB3 slave on ``apb_pclk`` with 8-bit byte addresses, 32-bit data and no wait states.
 ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase. ``apb_pready`` is high whenever the APB side is out of reset.
+The APB side leaves reset on the second ``apb_pclk`` edge after ``apb_presetn`` rises. An access whose setup phase is sampled on one of those two edges is held with ``apb_pready`` low and ends with ``apb_pslverr``, changing nothing.
 ``apb_paddr[1:0]`` is ignored. An address not listed ends with ``apb_pslverr`` and reads 0.
 A write that ends with ``apb_pslverr`` changes nothing.
 
@@ -323,7 +325,9 @@ A write that ends with ``apb_pslverr`` changes nothing.
      - Fixed.
 
 Unused bits read 0 and are ignored on write.
-The counts saturate at 65,535. They, ``DMA_ERROR`` and ``DET_ERROR`` are those of the last completed tile, and are taken over when ``DONE`` is set.
+The counts saturate at 65,535. They, ``DMA_ERROR`` and ``DET_ERROR`` are those of the last completed tile. They are taken over when ``DONE`` is set, and read 0 after an APB reset until the next ``DONE``.
+``DONE`` is cleared only by its W1C and by the APB reset.
+``CORE_RESET_SEEN`` is set in every ``apb_pclk`` cycle in which the APB side is out of reset and ``CORE_IN_RESET`` is 1, and a W1C in such a cycle leaves it set.
 Writes to the read-only registers are ignored without an error.
 
 Meeting points
@@ -345,7 +349,7 @@ Meeting points
    * - ``IRQ_ENABLE`` write while ``BUSY``
      - Taken.
 
-``apb_irq`` is ``DONE`` and ``IRQ_ENABLE``, from a register.
+``apb_irq`` is a register of ``DONE`` and ``IRQ_ENABLE``, so it follows them one ``apb_pclk`` cycle later.
 
 Scan
 ----

@@ -365,7 +365,7 @@ Each detector has four chains, all on ``clk_core``. At the top, chain ``k`` (0 t
 Size
 ----
 
-The first synthesis with the project's flow (``make synth-detector``, delay-oriented mapping, before scan replacement) gives the detector below.
+The first synthesis with the project's flow (``make synth-detector``, ABC's area script under a delay target of the clock period, before scan replacement) gives the detector below.
 The plan estimated 17,000 cells for a detector with its tree and repair buffers. The filters and the candidate queue are larger than planned, because a 17x10 Booth multiplier maps to about 850 cells here and the kit has no flip-flop with an enable, so each of the queue's 1,000 storage bits also takes a multiplexer.
 The planned size of the partition is therefore 30,000 cells, within the limit of 34,000 cells that the sign-off configuration holds it to.
 
