@@ -258,7 +258,7 @@ The accesses at 1, 3 and 8 fall in three different cycles modulo 3, which is why
 Clear, load and drain
 ~~~~~~~~~~~~~~~~~~~~~
 
-These run only in their own tile phase, never with candidates in the pipeline.
+Clear and drain run only in their own tile phase. The last two load writes reach the banks in the first cycles of the pixel phase, thousands of cycles before the first candidate, so none of the three meets a candidate in the pipeline.
 Clear writes zero to address ``a`` of all four banks in cycle ``a`` (512 cycles).
 Load writes beat ``i`` to the bank of cell ``i div 2`` at address ``{cy[4:1], cx[4:1], i mod 2}``, one bank a beat.
 Drain reads in the same order, one word a cycle, into an eight-entry queue ahead of the output slice. A read is issued only when the queue has room for it and for every read still in flight, so ``dma_drain_tready`` may fall at any beat.
@@ -342,7 +342,7 @@ Tile phases
      - Configuration addresses 0 to 13 written to the four detectors at once.
    * - clear or load
      - 512 cycles or 2,048 beats
-     - Round 0 clears, rounds 1 to 5 load.
+     - Round 0 clears, rounds 1 to 5 load. After a load the pixel phase starts in the cycle after the port takes beat 2,047.
    * - pixel
      - 196,608 beats and the pipeline
      - Pixel beats reach the detectors. Ends when every detector has seen its busy flag rise and fall and the linker pipeline is empty.

@@ -18,7 +18,7 @@ Where the interface lets the order between channels decide the outcome, the mode
    * - Run
      - Checks
    * - ``test=workload``
-     - A round 3 tile that loads a table, takes about 1,900 candidates at one beat a cycle on all four channels and drains the table, with idle phases before and after. Prints ``FIGURE tile_cycles`` and the idle and busy windows.
+     - A round 3 tile that loads a table, takes about 1,900 candidates at one beat a cycle on all four channels from the edge after the last load beat and drains the table, with idle phases before and after. Prints ``FIGURE tile_cycles`` and the idle and busy windows.
    * - ``test=rate``
      - Bursts of non-conflicting candidates at the end of a tile. Prints ``FIGURE candidate_interval``. Also the design-review geometries, plateaus, saturation, ties, radius, overflow and drops.
    * - ``test=resets``
@@ -28,7 +28,7 @@ Where the interface lets the order between channels decide the outcome, the mode
    * - ``test=streams``
      - Random pauses, one line of skew, the pause after plane 1 of column 0, every stream error, a ``tuser`` beat after the end of a channel's tile (dropped and flagged, with no new tile), a misplaced load ``tlast`` and drain backpressure.
    * - ``test=clustered``
-     - A clustered load with one line of skew (nothing dropped, tile within budget) and the model-checking cases of the linker.
+     - A clustered load with one line of skew (nothing dropped, tile within budget) and the model-checking cases of the linker. Junk pixel beats run through the load up to the edge of the last load beat and must all be ignored.
    * - ``test=detail``
      - A round 0 tile with ``SCORE_SHIFT`` 1 and dim spots, one a cell, so that the low score bits reach the table, and pairs of neighbouring spots one apart in filtered value across bit 8. Then a round 1 tile whose point spots take ``R`` past 32,767 at their centres alone, so that the saturation of the filter sum decides where the candidates lie. Its kernel has the sign of every tap turned, which leaves ``R`` as it is and makes the vertical results negative. A candidate at (252, 252) is decided by the last beat of its stream, and another channel pauses just before its last beat.
 
@@ -237,15 +237,15 @@ The commands for the first copy are below. The others differ only in the edited 
      - ``[149049000] %Error: sdl_link_hazard.sv:130: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
    * - reservation without cycle 5
      - ``test=rate +verilator+error+limit+1000``
-     - ``[149058000] %Error: sdl_link_hazard.sv:130: ...`` first, then ``[149084000] %Error: sdl_linker.sv:329: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``, 4 and 8 times in all, and ``BENCH FAIL 6 errors in test rate``
+     - ``[149058000] %Error: sdl_link_hazard.sv:130: ...`` first, then ``[149084000] %Error: sdl_linker.sv:327: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``, 4 and 8 times in all, and ``BENCH FAIL 6 errors in test rate``
    * - reservation without cycle 2
      - ``test=rate``
      - ``[172807000] %Error: sdl_link_hazard.sv:132: Assertion failed in sdl_top_tb.dut.u_linker.u_hazard: 'assert' failed.``
    * - ``write_valid`` from ``stage_valid[6]``
      - ``test=rate``
-     - ``[68159000] %Error: sdl_linker.sv:331: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``
+     - ``[68159000] %Error: sdl_linker.sv:329: Assertion failed in sdl_top_tb.dut.u_linker: 'assert' failed.``
 
-Line 130 of ``sdl_link_hazard.sv`` is the check against shared block cells and line 132 the check of the compare units. Line 329 of ``sdl_linker.sv`` is the check of one access per bank and line 331 the check of the write-back cycle.
+Line 130 of ``sdl_link_hazard.sv`` is the check against shared block cells and line 132 the check of the compare units. Line 327 of ``sdl_linker.sv`` is the check of one access per bank and line 329 the check of the write-back cycle.
 Every run except the third stops at the first failure with exit code 1, after the first reset and well before the end of the first tile. The third raises Verilator's error limit so that the run goes on past the first failure.
 Each of the four checks fires on at least one of these faults.
 
