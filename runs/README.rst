@@ -296,3 +296,12 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
      - 0
      - 0
      - 415,354
+   * - `top-18-load-end <top-18-load-end.rst>`_
+     - ``sdl_top``
+     - clean ``make signoff`` at e27a8e6 (pixel phase from the cycle after the last load beat): partition SIGNOFF PASS, top SIGNOFF FAIL on slack, electrical and record, because the repair rounds detoured 22 and 15 partition input nets
+     - -0.405
+     - -2.691
+     - 0.072
+     - 0
+     - 0
+     - 415,042
