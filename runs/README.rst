@@ -305,3 +305,12 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
      - 0
      - 0
      - 415,042
+   * - `top-18-load-end <top-18-load-end.rst>`_
+     - ``sdl_top``
+     - the same detailed route with no global-route adjustment in the repair rounds, through the top's sign-off: 4 and 3 detoured nets, electrical (2.794 ns) and record failed, the other 29 checks passed
+     - 0.220
+     - 0.000
+     - 0.062
+     - 0
+     - 0
+     - 414,870

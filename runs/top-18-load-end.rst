@@ -89,6 +89,18 @@ Two things were tried from this run's detailed route, each through both rounds o
      -
 
 The incremental route ignores ``-infinite_cap``. With no adjustment the detours fell from 22 to 4, but the three that stayed still broke the sign-off slew limit of 2.507 ns.
+That build was taken on through its GDS, fill and the top's sign-off at the release bars (on eight cores, with the partition of this run), and the flow now keeps the rounds' adjustments at 0.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 108 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst macro_pin_buffer_5013711/A 2.794 ns (at most 2.507), partition_diode_331/A 2.794 ns (at most 2.507)
+   PASS  drc          3 of 3 items passed, 1882 s
+   FAIL  record       23 of 24 items passed, 0 s
+           fail setup_slack_ns: 0.2196, recorded as 0.41401 (within 0.174)
+   SIGNOFF FAIL sdl_top (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, faults
+
+Its setup was +0.220 ns, hold +0.062 ns at the fast corner, cell area 414,870 um2 and power 265.32 mW. Flat timing, idle power and the summed drop were not run on it.
 
 The global route's estimate also misjudges the macro pins. Over the 201 macro inputs whose extracted slew was over 0.40 ns after the detailed route, the extracted slew was 1.78 times the estimate at the global route (median, range 0.85 to 3.0), so the global route stage, which buffers from 0.40 ns on its estimate, left those pins to the first round.
 
@@ -111,7 +123,7 @@ The global route's estimate also misjudges the macro pins. Over the 201 macro in
 What stays open
 ---------------
 
-The top of e27a8e6 is not signed off. Its three failing checks stand in ``tb/pending`` with these figures.
+The top is not signed off. With the rounds' adjustments at 0, ``electrical`` (two pins at 2.794 ns) and ``record`` (setup +0.220 against 0.414 ns) stand in ``tb/pending``, and so do the cross-level checks, which were not run on that layout.
 Being tried next: buffering the macro pins from 0.22 ns on the global route's estimate (0.40 ns divided by 1.78), so that the first round inserts few buffers, together with no adjustment in the rounds. That needs the top from its global route.
 The partition, the netlist simulations (``gatesim``, scan shift and four-state) and the other 28 checks of the top passed, and the RTL bench gave a tile of 200,731 cycles.
 Idle power, the summed drop and flat timing with the fill were not measured on this layout.

@@ -81,8 +81,10 @@ set eco_hold_reach 10.0
 # The incremental global route of the rounds met the strip beside the gap
 # full at the flow's adjustments and took 8 to 10 nets round the partitions,
 # up to 3.1 mm for 0.4 mm, whose slews reached 4.3 ns once extracted. With
-# the rounds' own lower adjustments it took none round (run top-10-closure).
-set eco_layer_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# the rounds' own lower adjustments it took none round (run top-10-closure),
+# until the relaid top of e27a8e6 sent 22 nets round at those adjustments and
+# 4 with none (run top-18-load-end).
+set eco_layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
 # routing
 set antenna_diode sg13g2_antennanp
