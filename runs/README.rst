@@ -314,3 +314,12 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
      - 0
      - 0
      - 414,870
+   * - `top-19-pin-estimate <top-19-pin-estimate.rst>`_
+     - ``sdl_top``
+     - final stage from the clock tree of top-18-load-end, with macro pins buffered from 0.22 ns on the global route's estimate and no adjustment in the repair rounds: no detoured net, no pin over 1.0 ns
+     - 0.246
+     - 0.000
+     - 0.065
+     - 0
+     - 0
+     - 416,183

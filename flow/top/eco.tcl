@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 }
 
 # macro pins
-set buffered [buffer_macro_pins $block]
+set buffered [buffer_macro_pins $block $macro_pin_slew]
 puts "macro pins with a buffer of their own: $buffered"
 dict set figures "macro pins" $buffered
 

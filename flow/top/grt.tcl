@@ -67,7 +67,7 @@ regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $congestion -
 # repair on the routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-set buffered [buffer_macro_pins $block]
+set buffered [buffer_macro_pins $block $macro_pin_slew_estimate]
 puts "macro pins with a buffer of their own: $buffered"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup

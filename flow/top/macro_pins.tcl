@@ -5,8 +5,8 @@
 # partitions were closed with every input driven as by a sg13g2_buf_4 and
 # every output loaded with 30 fF, but long top nets reached their pins with
 # slews up to 1.8 ns, which flat timing showed to cost 0.3 ns inside a
-# partition. A macro pin whose slew is over macro_pin_slew gets a buffer
-# beside it, between the macro and the net.
+# partition. A macro pin whose slew is over the limit gets a buffer beside
+# it, between the macro and the net.
 proc pin_buffer_location {inst iterm} {
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
@@ -20,7 +20,7 @@ proc pin_buffer_location {inst iterm} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc buffer_macro_pins {block} {
+proc buffer_macro_pins {block limit} {
   set isolated 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -28,7 +28,7 @@ proc buffer_macro_pins {block} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max] <= $::macro_pin_slew} continue
+      if {[get_property $pin slew_max] <= $limit} continue
       if {[$iterm isInputSignal]} {
         insert_buffer -buffer_cell $::macro_pin_buffer -load_pins [list $pin] \
           -location [pin_buffer_location $inst $iterm] \

@@ -68,6 +68,11 @@ set eco_hold_margin 0.06
 set eco_slew_margin 20
 set eco_cap_margin 10
 set macro_pin_slew 0.40
+# The global route's estimate reads macro pin slews at a median 0.56 of their
+# extracted value, so the global route stage left about 200 pins to the first
+# repair round, whose rerouted nets then went round the linker strip (run
+# top-18-load-end). It buffers from 0.22 ns on its estimate instead.
+set macro_pin_slew_estimate 0.22
 set macro_pin_buffer sg13g2_buf_4
 set macro_pin_offset 12.0
 set weak_driver_limit 1.0
