@@ -323,3 +323,12 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
      - 0
      - 0
      - 416,183
+   * - `top-19-pin-estimate <top-19-pin-estimate.rst>`_
+     - ``sdl_top``
+     - the same build through the top's sign-off at the release bars and the cross-level checks: SIGNOFF PASS, 31 checks, record 24 of 24; flat timing, flat clock, floorplan figures, summed drop and timing with the fill passed
+     - 0.246
+     - 0.000
+     - 0.065
+     - 0
+     - 0
+     - 416,183

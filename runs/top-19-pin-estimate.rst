@@ -52,4 +52,45 @@ With the threshold at 0.22 ns (0.40 ns times 0.56), the global route stage buffe
      - 416,183
 
 The final stage reported no pin over the flow's 1.0 ns transition limit. Both changes are in the flow from the commit that adds this record.
-When this record was written, the top's sign-off of this build was running, and its record renewal and the cross-level checks were still to come.
+Sign-off and cross-level checks
+-------------------------------
+
+The build was joined with the partition and the partition's sign-off of run top-18-load-end, streamed and filled as the flow does (fill on four threads), and the top's sign-off was run at the release bars on twelve cores.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 87 s
+   PASS  slack        36 of 36 items passed, 88 s
+   PASS  drc          3 of 3 items passed, 1982 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS sdl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The recorded figures passed without renewal: setup +0.246 ns against the recorded 0.414 ns (within 0.174 ns) and wire length 1.901 m against 1.913 m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sdl_top``
+   * - setup, slow corner
+     - +0.246 ns
+   * - hold, fast corner
+     - +0.065 ns
+   * - standard cell area
+     - 416,183 um2
+   * - clock latency and skew (sign-off)
+     - 3.522 and 0.269 ns
+   * - timed and excepted endpoints
+     - 14,574 and 1,188
+   * - power at the workload (sign-off)
+     - 265.34 mW
+   * - filled GDS
+     - MD5 ``482e8cca...``
+
+The cross-level scripts were run on this build from their make targets.
+Flat timing passed in both modes at both corners: func slow setup +0.246 ns (+0.640 ns across the boundary) and hold +0.151 ns, func fast hold +0.047 ns, shift slow 5.238 and 0.253 ns, shift fast 7.438 and 0.065 ns.
+With the filled GDS's fill joined to ground (+4.7% of the top's wire capacitance), func slow setup was +0.083 ns, and every mode and corner passed.
+The flat clock tree had 3.920 ns of insertion and 0.438 ns of skew at the slow corner, 1.709 and 0.212 ns at the fast. Utilization was 52.3% with both channels at 29.76 um, and the summed drop 0.269% (VDD) and 0.255% (VSS).
+Idle power was still being simulated when this record was written.
+
+Not run on this build: the scan shift and four-state simulations of its routed netlists, the hand-off views and the kit's extra DRC rules. It is not one clean ``make signoff``, which the main line still needs.

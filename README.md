@@ -20,9 +20,10 @@ A release is rebuilt by checking out its commit (`git checkout ca93c94`) in a fr
 
 Releases 1.0 and 1.1 ignore the pixel beats sampled in the two cycles after the last load beat, so a tile whose streams start when the load ends loses its `tuser` beat and never ends.
 Commit e27a8e6 mends this in the RTL. The tile sequencer enters the pixel phase one cycle after the port takes load beat 2,047, so the beat sampled at the next edge is the first one taken. The top bench's workload run now starts its streams at that edge, and its tile takes 200,731 cycles.
-The main line is not yet signed off at the top. One clean `make signoff` at e27a8e6 (run top-18-load-end) gave SIGNOFF PASS for the partition, whose GDS is that of release 1.1, and SIGNOFF FAIL for the top on `slack` (setup -0.405 ns), `electrical` (slew up to 4.16 ns) and `record`. The top's repair rounds sent 22 and then 15 partition input nets around the linker strip. The netlist simulations of that run passed (`gatesim`, scan shift and four-state), and so did the other 28 checks of the top. Its cross-level step was stopped after flat timing failed.
+The main line is not yet signed off by one clean run. One clean `make signoff` at e27a8e6 (run top-18-load-end) gave SIGNOFF PASS for the partition, whose GDS is that of release 1.1, and SIGNOFF FAIL for the top on `slack` (setup -0.405 ns), `electrical` (slew up to 4.16 ns) and `record`. The top's repair rounds sent 22 and then 15 partition input nets around the linker strip. The netlist simulations of that run passed (`gatesim`, scan shift and four-state), and so did the other 28 checks of the top. Its cross-level step was stopped after flat timing failed.
 The rounds now route with no global-route adjustment. From the same detailed route they sent 4 and then 3 nets round, and the top's sign-off failed only `electrical` (two pins at 2.794 ns against 2.507 ns) and `record` (setup +0.220 ns against the recorded 0.414 ns).
-The global route stage now also buffers macro pins from 0.22 ns on its estimate, which reads about 0.56 of the extracted slew. From the same clock tree, the rounds then detoured no net, and the final stage had setup +0.246 ns and no pin over 1.0 ns (run top-19-pin-estimate). That layout's sign-off, the renewal of the top's recorded figures and the cross-level checks are open in `tb/pending`.
+The global route stage now also buffers macro pins from 0.22 ns on its estimate, which reads about 0.56 of the extracted slew. From the same clock tree, the rounds then detoured no net, and the final stage had setup +0.246 ns and no pin over 1.0 ns (run top-19-pin-estimate).
+That layout, joined with the partition of run top-18-load-end, gave SIGNOFF PASS for the top at the release bars (31 checks, `record` 24 of 24 without renewal), and flat timing with and without the fill, the flat clock tree, the floorplan figures and the summed drop passed (func slow setup +0.246 ns flat, +0.083 ns with the fill joined to ground). It is not one clean `make signoff`: that run, with the scan shift and four-state simulations of the new routed netlists, is the open item in `tb/pending`.
 The figures below are those of release 1.1.
 
 ## Release 1.1
@@ -107,7 +108,7 @@ The flow needs the `signoff` command of this machine, which is the project's sig
 ## Open items
 
 Weaknesses and checks not made:
-- The top of the main line (e27a8e6 on) is not signed off (runs top-18-load-end and top-19-pin-estimate). Its repair rounds detoured partition input nets around the linker strip, because the first round buffered about 200 macro pins that the global route's estimate had put under 0.40 ns, and routed their nets again. The flow now buffers them at the global route and routes the rounds with no adjustment, and the rounds detoured no net, but one clean `make signoff` of that flow has not been run.
+- The main line (e27a8e6 on) has no clean `make signoff` yet. Its top passed sign-off and the cross-level checks on a build that joined the stages of two runs (runs top-18-load-end and top-19-pin-estimate). The repair rounds had detoured partition input nets around the linker strip, because the first round buffered about 200 macro pins that the global route's estimate had put under 0.40 ns. The flow now buffers them at the global route and routes the rounds with no adjustment.
 - Timing at both levels is closed on parasitics without the fill, which is drawn in the GDS after extraction, and the top's repair rounds keep 0.25 ns of setup for it. `make crosslevel` extracts both levels again with the judged GDS's fill joined to ground and times them flat: in release 1.1 func slow setup is +0.279 ns there (run top-17-release), against -0.016 ns in release 1.0. Floating fill couples less than grounded fill, so +0.279 ns is a lower bound of the setup slack, and the true value was not measured, because the extractor has no model of floating metal.
 - Activ clears its 35% minimum by only 0.4 point (35.4% at both levels), because Activ fill can only go where no cell is placed. Shapes down to the kit's 1 um minimum gained 0.1 point, so more margin needs a floorplan change.
 - 95 of the top's port gates have no diode of their own, and 76 of them none within 10 um of their outline (the nearest 10.08 to 58.08 um away, run top-17-release). They are hold buffers at the DMA inputs and input buffers at the APB pins, which repair after the global route put on the port nets after the diodes were placed, in rows that it fills. Diodes given to them after the global route, with room opened by padding, led the repair rounds to detour five partition input nets with slews up to 2.55 ns, so that change was taken out (run top-16-port-gate-detours). `check_antennas`, which counts a diode only from the layer where it joins, and the kit's deck through sign-off see no violation on them.
