@@ -91,6 +91,7 @@ The cross-level scripts were run on this build from their make targets.
 Flat timing passed in both modes at both corners: func slow setup +0.246 ns (+0.640 ns across the boundary) and hold +0.151 ns, func fast hold +0.047 ns, shift slow 5.238 and 0.253 ns, shift fast 7.438 and 0.065 ns.
 With the filled GDS's fill joined to ground (+4.7% of the top's wire capacitance), func slow setup was +0.083 ns, and every mode and corner passed.
 The flat clock tree had 3.920 ns of insertion and 0.438 ns of skew at the slow corner, 1.709 and 0.212 ns at the fast. Utilization was 52.3% with both channels at 29.76 um, and the summed drop 0.269% (VDD) and 0.255% (VSS).
-Idle power was still being simulated when this record was written.
+Idle power was 3.0% of full load (5.617 mW idle against 187.966 mW busy, standard cells).
+``.ci/run`` in a fresh clone at 0a3e4d2 with an empty HOME, with the lock as the checkout has it, passed its 10 checks.
 
 Not run on this build: the scan shift and four-state simulations of its routed netlists, the hand-off views and the kit's extra DRC rules. It is not one clean ``make signoff``, which the main line still needs.

@@ -23,7 +23,7 @@ Commit e27a8e6 mends this in the RTL. The tile sequencer enters the pixel phase 
 The main line is not yet signed off by one clean run. One clean `make signoff` at e27a8e6 (run top-18-load-end) gave SIGNOFF PASS for the partition, whose GDS is that of release 1.1, and SIGNOFF FAIL for the top on `slack` (setup -0.405 ns), `electrical` (slew up to 4.16 ns) and `record`. The top's repair rounds sent 22 and then 15 partition input nets around the linker strip. The netlist simulations of that run passed (`gatesim`, scan shift and four-state), and so did the other 28 checks of the top. Its cross-level step was stopped after flat timing failed.
 The rounds now route with no global-route adjustment. From the same detailed route they sent 4 and then 3 nets round, and the top's sign-off failed only `electrical` (two pins at 2.794 ns against 2.507 ns) and `record` (setup +0.220 ns against the recorded 0.414 ns).
 The global route stage now also buffers macro pins from 0.22 ns on its estimate, which reads about 0.56 of the extracted slew. From the same clock tree, the rounds then detoured no net, and the final stage had setup +0.246 ns and no pin over 1.0 ns (run top-19-pin-estimate).
-That layout, joined with the partition of run top-18-load-end, gave SIGNOFF PASS for the top at the release bars (31 checks, `record` 24 of 24 without renewal), and flat timing with and without the fill, the flat clock tree, the floorplan figures and the summed drop passed (func slow setup +0.246 ns flat, +0.083 ns with the fill joined to ground). It is not one clean `make signoff`: that run, with the scan shift and four-state simulations of the new routed netlists, is the open item in `tb/pending`.
+That layout, joined with the partition of run top-18-load-end, gave SIGNOFF PASS for the top at the release bars (31 checks, `record` 24 of 24 without renewal), and flat timing with and without the fill, the flat clock tree, the floorplan figures, the summed drop and idle power passed (func slow setup +0.246 ns flat, +0.083 ns with the fill joined to ground, idle power 3.0%). It is not one clean `make signoff`: that run, with the scan shift and four-state simulations of the new routed netlists, is the open item in `tb/pending`.
 The figures below are those of release 1.1.
 
 ## Release 1.1
