@@ -22,6 +22,9 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
    * - 1.1
      - ca93c94
      - `top-17-release <top-17-release.rst>`_
+   * - 1.2
+     - a9b4925
+     - `top-20-release <top-20-release.rst>`_
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +329,15 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
    * - `top-19-pin-estimate <top-19-pin-estimate.rst>`_
      - ``sdl_top``
      - the same build through the top's sign-off at the release bars and the cross-level checks: SIGNOFF PASS, 31 checks, record 24 of 24; flat timing, flat clock, floorplan figures, summed drop and timing with the fill passed
+     - 0.246
+     - 0.000
+     - 0.065
+     - 0
+     - 0
+     - 416,183
+   * - `top-20-release <top-20-release.rst>`_
+     - ``sdl_top``
+     - clean ``make signoff`` at a9b4925, release 1.2: both levels SIGNOFF PASS at the release bars, every step passed; the top's filled GDS is that of top-19-pin-estimate
      - 0.246
      - 0.000
      - 0.065

@@ -5,7 +5,7 @@ Four copies of a hardened detector partition (`sdl_detector`) filter their dye c
 The linker searches a spatial hash of 8x8-pixel cells in four SRAM banks and records each spot's dye and score for the round, or inserts it as a new spot.
 Tables load and drain over 64-bit AXI4-Stream between tiles, and the host configures the block over APB.
 
-![Routed top level with its four partitions](runs/top-17-release.png)
+![Routed top level with its four partitions](runs/top-20-release.png)
 
 ## Releases
 
@@ -13,18 +13,21 @@ Tables load and drain over 64-bit AXI4-Stream between tiles, and the host config
 |---|---|---|---|
 | 1.0 | ce6487f | run top-12-release, one clean `make signoff` at commit 4008a8d | first release: both levels signed off on the filled GDS, checked hand-off views and integration notes |
 | 1.1 | ca93c94 | run top-17-release, one clean `make signoff` at commit ca93c94 | setup margin for the fill's coupling, no pin over the flow's transition limit, antenna data in the top's abstract, exceptions listed by class |
+| 1.2 | a9b4925 | run top-20-release, one clean `make signoff` at commit a9b4925 | pixel beats taken from the edge after the last load beat, macro pins buffered from the global route's slew estimate, repair rounds routed with no global-route adjustment |
 
-A release is rebuilt by checking out its commit (`git checkout ca93c94`) in a fresh clone and running `make signoff` with an empty build folder. The commit is on the main line, so every clone of it holds the release. Each release also has an annotated tag (`v1.0`, `v1.1`) on the commit that adds its records and documents, which a clone carries only where tags are fetched. The records and documents change no input of the flow, so both commits give the same layout.
+A release is rebuilt by checking out its commit (`git checkout a9b4925`) in a fresh clone and running `make signoff` with an empty build folder. The commit is on the main line, so every clone of it holds the release. Each release also has an annotated tag (`v1.0`, `v1.1`, `v1.2`) on the commit that adds its records and documents, which a clone carries only where tags are fetched. The records and documents change no input of the flow, so both commits give the same layout. From release 1.2 on, that commit also renews the recorded sign-off figures (`runs/signoff.csv`) from the release's own layout.
 
-## After release 1.1: not signed off
+## Release 1.2
 
-Releases 1.0 and 1.1 ignore the pixel beats sampled in the two cycles after the last load beat, so a tile whose streams start when the load ends loses its `tuser` beat and never ends.
-Commit e27a8e6 mends this in the RTL. The tile sequencer enters the pixel phase one cycle after the port takes load beat 2,047, so the beat sampled at the next edge is the first one taken. The top bench's workload run now starts its streams at that edge, and its tile takes 200,731 cycles.
-The main line is not yet signed off by one clean run. One clean `make signoff` at e27a8e6 (run top-18-load-end) gave SIGNOFF PASS for the partition, whose GDS is that of release 1.1, and SIGNOFF FAIL for the top on `slack` (setup -0.405 ns), `electrical` (slew up to 4.16 ns) and `record`. The top's repair rounds sent 22 and then 15 partition input nets around the linker strip. The netlist simulations of that run passed (`gatesim`, scan shift and four-state), and so did the other 28 checks of the top. Its cross-level step was stopped after flat timing failed.
-The rounds now route with no global-route adjustment. From the same detailed route they sent 4 and then 3 nets round, and the top's sign-off failed only `electrical` (two pins at 2.794 ns against 2.507 ns) and `record` (setup +0.220 ns against the recorded 0.414 ns).
-The global route stage now also buffers macro pins from 0.22 ns on its estimate, which reads about 0.56 of the extracted slew. From the same clock tree, the rounds then detoured no net, and the final stage had setup +0.246 ns and no pin over 1.0 ns (run top-19-pin-estimate).
-That layout, joined with the partition of run top-18-load-end, gave SIGNOFF PASS for the top at the release bars (31 checks, `record` 24 of 24 without renewal), and flat timing with and without the fill, the flat clock tree, the floorplan figures, the summed drop and idle power passed (func slow setup +0.246 ns flat, +0.083 ns with the fill joined to ground, idle power 3.0%). It is not one clean `make signoff`: that run, with the scan shift and four-state simulations of the new routed netlists, is the open item in `tb/pending`.
-The figures below are those of release 1.1.
+Release 1.2 is signed off from run top-20-release, one clean `make signoff` in a fresh clone at commit a9b4925 with an empty build folder.
+Both levels gave SIGNOFF PASS at the release bars, the partition with 30 checks and the top with 31, on the filled GDS with the kit's density rules on at the top, and both records passed without renewal.
+The scan shift and four-state simulations of the routed netlists, flat timing in both modes at both corners with and without the fill, the flat clock tree, the floorplan figures, the summed drop and idle power passed in the same run, and `make` ended with every step passed.
+`make handoff` on that build passed all 21 view checks.
+
+What changed against 1.1:
+- Releases 1.0 and 1.1 ignore the pixel beats sampled in the two cycles after the last load beat, so a tile whose streams start when the load ends loses its `tuser` beat and never ends. The tile sequencer now enters the pixel phase one cycle after the port takes load beat 2,047, so the beat sampled at the next edge is the first one taken (commit e27a8e6). The top bench's workload run starts its streams at that edge, and its tile takes 200,731 cycles. The partition's RTL is unchanged and its filled GDS is byte for byte that of release 1.1.
+- The top's repair rounds route with no global-route adjustment (commit 2bd24bd), and the global route stage buffers macro pins from 0.22 ns on its slew estimate, which reads about 0.56 of the extracted slew (commit ee2e5c5). The rounds therefore buffer few macro pins and route few nets again, and detour no partition input net around the linker strip (runs top-18-load-end and top-19-pin-estimate).
+- The recorded sign-off figures are renewed from this release's layout: the top's setup slack is +0.246 ns, against +0.411 ns in release 1.1.
 
 ## Release 1.1
 
@@ -49,36 +52,36 @@ Both levels gave SIGNOFF PASS at the release bars on the filled GDS. `make hando
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the SDC's uncertainty, and hold also at the fast corner, on parasitics extracted from the final layout.
-Run top-17-release is `make signoff` in a fresh clone at commit ca93c94, the run that signs off release 1.1.
+Run top-20-release is `make signoff` in a fresh clone at commit a9b4925, the run that signs off release 1.2.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` 23 of 23, filled GDS | top-17-release |
-| Top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` 24 of 24, filled GDS, density rules on | top-17-release |
-| One clean `make signoff` | every step passes | every step passed, exit status 0 | top-17-release |
-| Hand-off views | every view checked | 21 of 21 checks passed, antenna areas on every connected pin of both abstracts | top-17-release |
-| `clk_core` 115 MHz (8.695 ns), partition | setup and hold >= 0 | setup +1.316 ns, hold +0.047 ns (fast) | top-17-release |
-| `clk_core` 115 MHz, top | setup and hold >= 0 | setup +0.411 ns, hold +0.065 ns (fast) | top-17-release |
-| APB 50 MHz, scan shift 25 MHz | setup and hold >= 0 | met in both modes at both levels (shift hold +0.095 ns partition, +0.065 ns top, fast) | top-17-release |
-| Partition die area | at most 1,921,000 um2 | 1,920,905 um2 (1,693.92 x 1,134.00 um) | top-17-release |
-| Top die area | at most 10,085,000 um2 | 10,084,217 um2 (3,757.44 x 2,683.80 um) | top-17-release |
-| Linker rate, non-conflicting candidates | at most 3.0 cycles | 3.000 cycles (bench `test=rate`) | top-17-release |
-| DRC with the kit's density rules, filled top | no marker | pass (Activ 35.4% after fill, at least 35%) | top-17-release |
-| DRC with the kit's extra rules, filled top | no marker | pass (862 rules, density included, 1,819 s, `make drc-extra-top` on the same build) | top-17-release |
-| Flat timing with the fill joined to ground | setup and hold >= 0 | pass in both modes at both corners, func slow setup +0.279 ns | top-17-release |
-| Transition, flow limit at both levels | at most 1.0 ns | no pin over at either level (three at 1.02 to 1.03 ns in 1.0) | top-17-release |
-| Flat timing across both levels | setup and hold >= 0 | pass in both modes at both corners: func slow setup +0.411 ns (+1.159 ns across the boundary), hold +0.047 ns at the fast corner | top-17-release |
-| Clock insertion delay, flat | at most 5.1 ns | 3.906 ns slow, 1.687 ns fast (`clk_core`) | top-17-release |
-| Clock skew, flat | at most 0.8 ns | 0.533 ns slow, 0.276 ns fast (`clk_core`) | top-17-release |
-| Partition utilization | 52% | 52.3% routed | top-17-release |
-| Plain channels | at most 30 um | 29.76 um, both channels | top-17-release |
-| Idle standard-cell power | at most 15% of full load | 3.1% (5.872 mW idle against 187.972 mW busy, standard cells) | top-17-release |
-| Static IR drop, summed | 3% per rail (partition 2.0%, top 1.0%) | VDD 0.218% (partition 0.073%, top 0.145%), VSS 0.266% (partition 0.086%, top 0.181%) | top-17-release |
-| Tile time | at most 205,000 cycles | 200,764 cycles (RTL bench) | bench `test=workload`, top-17-release |
-| Coverage, lines and branches | 90% at both levels | 100% and 100% at both levels (main benches, release bars) | top-17-release |
-| Mutants caught | 85% overall, 70% control | partition 96.7% and 90%, top 100% and 100% | top-17-release |
-| Scan shift, every chain | pass | all four partition chains (802, 802, 802, 799 registers) and all five top chains (3,925, 3,925, 3,925, 3,911, 402) on the routed netlists | top-17-release |
-| Four-state outputs after reset | none unknown | pass on the RTL, synthesized and routed netlists of both levels | top-17-release |
+| Partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `record` 23 of 23, filled GDS | top-20-release |
+| Top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` 24 of 24, filled GDS, density rules on | top-20-release |
+| One clean `make signoff` | every step passes | every step passed, exit status 0 | top-20-release |
+| Hand-off views | every view checked | 21 of 21 checks passed, antenna areas on every connected pin of both abstracts | top-20-release |
+| `clk_core` 115 MHz (8.695 ns), partition | setup and hold >= 0 | setup +1.316 ns, hold +0.047 ns (fast) | top-20-release |
+| `clk_core` 115 MHz, top | setup and hold >= 0 | setup +0.246 ns, hold +0.065 ns (fast) | top-20-release |
+| APB 50 MHz, scan shift 25 MHz | setup and hold >= 0 | met in both modes at both levels (shift hold +0.095 ns partition, +0.065 ns top, fast) | top-20-release |
+| Partition die area | at most 1,921,000 um2 | 1,920,905 um2 (1,693.92 x 1,134.00 um) | top-20-release |
+| Top die area | at most 10,085,000 um2 | 10,084,217 um2 (3,757.44 x 2,683.80 um) | top-20-release |
+| Linker rate, non-conflicting candidates | at most 3.0 cycles | 3.000 cycles (bench `test=rate`) | top-20-release |
+| DRC with the kit's density rules, filled top | no marker | pass (Activ 35.4% after fill, at least 35%) | top-20-release |
+| DRC with the kit's extra rules, filled top | no marker | pass (862 rules, density included, 1,497 s, the `make drc-extra-top` run on the same filled GDS) | top-20-release |
+| Flat timing with the fill joined to ground | setup and hold >= 0 | pass in both modes at both corners, func slow setup +0.083 ns | top-20-release |
+| Transition, flow limit at both levels | at most 1.0 ns | no pin over at either level | top-20-release |
+| Flat timing across both levels | setup and hold >= 0 | pass in both modes at both corners: func slow setup +0.246 ns (+0.640 ns across the boundary), hold +0.047 ns at the fast corner | top-20-release |
+| Clock insertion delay, flat | at most 5.1 ns | 3.920 ns slow, 1.709 ns fast (`clk_core`) | top-20-release |
+| Clock skew, flat | at most 0.8 ns | 0.438 ns slow, 0.212 ns fast (`clk_core`) | top-20-release |
+| Partition utilization | 52% | 52.3% routed | top-20-release |
+| Plain channels | at most 30 um | 29.76 um, both channels | top-20-release |
+| Idle standard-cell power | at most 15% of full load | 3.0% (5.617 mW idle against 187.966 mW busy, standard cells) | top-20-release |
+| Static IR drop, summed | 3% per rail (partition 2.0%, top 1.0%) | VDD 0.269% (partition 0.073%, top 0.195%), VSS 0.255% (partition 0.086%, top 0.169%) | top-20-release |
+| Tile time | at most 205,000 cycles | 200,731 cycles (RTL bench) | bench `test=workload`, top-20-release |
+| Coverage, lines and branches | 90% at both levels | 100% and 100% at both levels (main benches, release bars) | top-20-release |
+| Mutants caught | 85% overall, 70% control | partition 96.7% and 90%, top 100% and 100% | top-20-release |
+| Scan shift, every chain | pass | all four partition chains (802, 802, 802, 799 registers) and all five top chains (3,925, 3,925, 3,925, 3,910, 402) on the routed netlists | top-20-release |
+| Four-state outputs after reset | none unknown | pass on the RTL, synthesized and routed netlists of both levels | top-20-release |
 
 The die is 3,757.44 x 2,683.80 um (10.08 mm2) and each partition 1,693.92 x 1,134.00 um. The outline is derived in the specification (Floorplan).
 Every figure names the run in `runs/` that made it. Runs are listed in [runs/README.rst](runs/README.rst).
@@ -108,14 +111,13 @@ The flow needs the `signoff` command of this machine, which is the project's sig
 ## Open items
 
 Weaknesses and checks not made:
-- The main line (e27a8e6 on) has no clean `make signoff` yet. Its top passed sign-off and the cross-level checks on a build that joined the stages of two runs (runs top-18-load-end and top-19-pin-estimate). The repair rounds had detoured partition input nets around the linker strip, because the first round buffered about 200 macro pins that the global route's estimate had put under 0.40 ns. The flow now buffers them at the global route and routes the rounds with no adjustment.
-- Timing at both levels is closed on parasitics without the fill, which is drawn in the GDS after extraction, and the top's repair rounds keep 0.25 ns of setup for it. `make crosslevel` extracts both levels again with the judged GDS's fill joined to ground and times them flat: in release 1.1 func slow setup is +0.279 ns there (run top-17-release), against -0.016 ns in release 1.0. Floating fill couples less than grounded fill, so +0.279 ns is a lower bound of the setup slack, and the true value was not measured, because the extractor has no model of floating metal.
+- Timing at both levels is closed on parasitics without the fill, which is drawn in the GDS after extraction, and the top's repair rounds keep 0.25 ns of setup for it. `make crosslevel` extracts both levels again with the judged GDS's fill joined to ground and times them flat: in release 1.2 func slow setup is +0.083 ns there (run top-20-release), against +0.279 ns in release 1.1 and -0.016 ns in release 1.0. Floating fill couples less than grounded fill, so +0.083 ns is a lower bound of the setup slack, and the true value was not measured, because the extractor has no model of floating metal. The top's setup without the fill is +0.246 ns in release 1.2, so the 0.25 ns kept for the fill was not kept in full, and the fill's coupling took 0.163 ns of it.
 - Activ clears its 35% minimum by only 0.4 point (35.4% at both levels), because Activ fill can only go where no cell is placed. Shapes down to the kit's 1 um minimum gained 0.1 point, so more margin needs a floorplan change.
-- 95 of the top's port gates have no diode of their own, and 76 of them none within 10 um of their outline (the nearest 10.08 to 58.08 um away, run top-17-release). They are hold buffers at the DMA inputs and input buffers at the APB pins, which repair after the global route put on the port nets after the diodes were placed, in rows that it fills. Diodes given to them after the global route, with room opened by padding, led the repair rounds to detour five partition input nets with slews up to 2.55 ns, so that change was taken out (run top-16-port-gate-detours). `check_antennas`, which counts a diode only from the layer where it joins, and the kit's deck through sign-off see no violation on them.
+- 91 of the top's port gates have no diode within 10 um of their outline (run top-20-release, listed by the last repair round in `build/sdl_top/reports/eco.port_gates.txt`). They are 78 hold buffers at the DMA and pixel inputs, 4 input buffers at the APB pins and 9 input and wire buffers at the pixel, reset and scan inputs, which repair put on the port nets after the diodes were placed, in rows that it fills. The nearest diode of their net is 10.08 to 346.62 um away (median 25.9 um over the 90 that have one), and the reset input's wire buffer has none on its net. Diodes given to such gates after the global route, with room opened by padding, led the repair rounds to detour five partition input nets with slews up to 2.55 ns, so that change was taken out (run top-16-port-gate-detours). `check_antennas`, which counts a diode only from the layer where it joins, and the kit's deck through sign-off see no violation on them.
 - The cause of GRT-0183 in run top-08-port-diodes was not found, because its databases were not kept, and the same change routed through on the three builds that exist (run top-15-port-gates).
-- The two SRAM bank 1 inputs that a reading without diodes joined through a higher metal put at 208.7 and 206.9 on the layout of top-07-signoff were not named in that run, so they were not measured again as such. On the routed top of 970929f `check_antennas`, which is that reading, puts every SRAM input under 200 (worst 170.3 at bank 2 `A_DIN[8]`), and adding the SRAM's own partial metal areas, which it leaves out, keeps every input under 200 (worst 180.1). Release 1.1 has the same detailed route before its repair rounds (equal extracted parasitics), but the per-pin reading was not repeated on its final layout, where the flow's `check_antennas` and sign-off's antenna check pass.
+- The two SRAM bank 1 inputs that a reading without diodes joined through a higher metal put at 208.7 and 206.9 on the layout of top-07-signoff were not named in that run, so they were not measured again as such. On the routed top of 970929f `check_antennas`, which is that reading, puts every SRAM input under 200 (worst 170.3 at bank 2 `A_DIN[8]`), and adding the SRAM's own partial metal areas, which it leaves out, keeps every input under 200 (worst 180.1). The per-pin reading was not repeated on the layouts of releases 1.1 and 1.2, where the flow's `check_antennas` and sign-off's antenna check pass.
 - The top's scan chains pass as simulated, but signoff does not trace chains, so that simulation is the only check of them.
-- The top's DRC in `make signoff` leaves out the kit's extra rules, as a release over 10,000 cells does. `make drc-extra-top` runs them, and they passed on release 1.1's layout (run top-17-release).
+- The top's DRC in `make signoff` leaves out the kit's extra rules, as a release over 10,000 cells does. `make drc-extra-top` runs them, and they passed on release 1.2's layout (run top-20-release).
 
 ## Commands
 
