@@ -89,7 +89,7 @@ Against release 1.1 the top has 829 um2 more cell area, setup +0.246 in place of
 Recorded figures
 ----------------
 
-The partition's and the top's recorded figures (``runs/signoff.csv``) were renewed with ``signoff run --record`` at the working bars, on a copy of this build's partition and on the top build of run top-19-pin-estimate, whose filled GDS, netlist and parasitics this run reproduced.
+The partition's and the top's recorded figures (``runs/signoff.csv``) were renewed with ``signoff run --record`` at the working bars, on a copy of this build's partition and on the top build of run top-19-pin-estimate, whose filled GDS, routed database and netlist this run reproduced byte for byte, and its parasitics but for the date line of each SPEF.
 Every recorded figure of both levels equals this run's sign-off figure to the six digits that the file keeps. The renewal moved the partition's bench figures to the new tile time (200,731 cycles) and its cell area and wire length to those of its present layout, and the top's setup slack from 0.414 to 0.246 ns.
 
 Hand-off
@@ -98,6 +98,7 @@ Hand-off
 ``make handoff`` on this build, after the run, gave 21 of 21 view checks passed (the LEF, Liberty at three corners, SPEF at three corners, netlists and SDC of both levels).
 The top's abstract carries antenna areas on 286 of its 304 signal pins (gate or diffusion on 179 inputs, diffusion on 107 outputs), and its check names the 18 unconnected pins that have none (``apb_paddr[1:0]`` and ``apb_pwdata[31:16]``). The partition's abstract carries them on 88 of its 90 pins.
 ``make integration-tables`` on this build gave the committed tables unchanged.
+After tagging, ``.ci/run`` in a fresh clone at ``v1.2`` (commit 6909017) with an empty HOME and the whole locked set passed its 10 checks (lock, function checks of both levels, partition flow to global placement with the floorplan check and its bad input, the antenna diode case and its bad input, synthesis and early sign-off of the top, early sign-off of the partition).
 
 What stays open
 ---------------
