@@ -241,7 +241,7 @@ APB registers
 
 APB3 slave on ``apb_pclk`` with 8-bit byte addresses, 32-bit data and no wait states.
 ``apb_prdata`` and ``apb_pslverr`` are valid in the access phase. ``apb_pready`` is high whenever the APB side is out of reset.
-The APB side leaves reset on the second ``apb_pclk`` edge after ``apb_presetn`` rises. An access whose setup phase is sampled on one of those two edges is held with ``apb_pready`` low and ends with ``apb_pslverr``, changing nothing.
+The APB side leaves reset on the third ``apb_pclk`` edge after ``apb_presetn`` rises, where ``apb_pready`` rises. An access whose setup phase is sampled on the first or second of those edges is held with ``apb_pready`` low and ends with ``apb_pslverr``, changing nothing.
 ``apb_paddr[1:0]`` is ignored. An address not listed ends with ``apb_pslverr`` and reads 0.
 A write that ends with ``apb_pslverr`` changes nothing.
 
