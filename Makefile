@@ -31,8 +31,10 @@ ci:
 # partition's sign-off runs beside the top's flow, the simulations of the
 # routed netlists beside the top's sign-off, and the cross-level checks,
 # which read both sign-off runs, come last. A failing step does not stop the
-# ones after it, nor the other targets of its own step.
-SIGNOFF_STEPS := "signoff-detector route-top" "signoff-top scan-shift four-state" crosslevel
+# ones after it, nor the other targets of its own step. The strict antenna
+# check reads the top's GDS with the metal inside its blocks, which sign-off
+# sees only through their abstracts.
+SIGNOFF_STEPS := "signoff-detector route-top" "signoff-top scan-shift four-state" "crosslevel antenna-strict-top"
 
 .PHONY: signoff
 signoff:

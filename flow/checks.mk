@@ -2,6 +2,10 @@ CHECKS_BUILD := build/checks
 CHECK_NETLISTS := $(CHECKS_BUILD)/netlists
 FOUR_STATE := $(PYTHON) scripts/four_state.py
 SCAN_SHIFT := $(PYTHON) scripts/scan_shift.py
+# The top's simulations hold all four partitions and are the longest. Their
+# time-out of four hours leaves room for machines several times slower than
+# the one whose run times the README gives.
+TOP_SIM_TIMEOUT := --timeout 14400
 
 # layout netlists come from the placed databases until the routed ones exist
 CHECK_STAGE ?= place
@@ -29,19 +33,19 @@ four-state-rtl-detector:
 	$(FOUR_STATE) --level $(DETECTOR) --out $(CHECKS_BUILD)/four_state/$(DETECTOR)_rtl
 
 four-state-rtl-top:
-	$(FOUR_STATE) --level $(TOP) --out $(CHECKS_BUILD)/four_state/$(TOP)_rtl
+	$(FOUR_STATE) --level $(TOP) $(TOP_SIM_TIMEOUT) --out $(CHECKS_BUILD)/four_state/$(TOP)_rtl
 
 four-state-synth-detector: $(DETECTOR_BUILD)/synth.v
 	$(FOUR_STATE) --level $(DETECTOR) --netlist $< --out $(CHECKS_BUILD)/four_state/$(DETECTOR)_synth
 
 four-state-synth-top: $(TOP_BUILD)/synth.v $(DETECTOR_BUILD)/synth.v
-	$(FOUR_STATE) --level $(TOP) --netlist $^ --out $(CHECKS_BUILD)/four_state/$(TOP)_synth
+	$(FOUR_STATE) --level $(TOP) --netlist $^ $(TOP_SIM_TIMEOUT) --out $(CHECKS_BUILD)/four_state/$(TOP)_synth
 
 four-state-layout-detector: $(DETECTOR_LAYOUT)
 	$(FOUR_STATE) --level $(DETECTOR) --netlist $< --out $(CHECKS_BUILD)/four_state/$(DETECTOR)_$(CHECK_STAGE)
 
 four-state-layout-top: $(TOP_LAYOUT) $(DETECTOR_LAYOUT)
-	$(FOUR_STATE) --level $(TOP) --netlist $^ --out $(CHECKS_BUILD)/four_state/$(TOP)_$(CHECK_STAGE)
+	$(FOUR_STATE) --level $(TOP) --netlist $^ $(TOP_SIM_TIMEOUT) --out $(CHECKS_BUILD)/four_state/$(TOP)_$(CHECK_STAGE)
 
 # the partition with its reset never asserted must fail on its status outputs
 four-state-bad:
@@ -56,7 +60,7 @@ scan-shift-detector: $(DETECTOR_LAYOUT)
 	$(SCAN_SHIFT) run --level $(DETECTOR) --netlist $< --out $(CHECKS_BUILD)/scan_shift/$(DETECTOR)_$(CHECK_STAGE)
 
 scan-shift-top: $(TOP_LAYOUT) $(DETECTOR_LAYOUT)
-	$(SCAN_SHIFT) run --level $(TOP) --netlist $(TOP_LAYOUT) --partition $(DETECTOR_LAYOUT) \
+	$(SCAN_SHIFT) run --level $(TOP) --netlist $(TOP_LAYOUT) --partition $(DETECTOR_LAYOUT) $(TOP_SIM_TIMEOUT) \
 		--out $(CHECKS_BUILD)/scan_shift/$(TOP)_$(CHECK_STAGE)
 
 # a copy with one register of chain 1 bypassed must fail on that chain alone
@@ -85,3 +89,33 @@ antenna-diode-case-bad:
 		> $(ANTENNA_CASES)/bad.log 2>&1; \
 		status=$$?; cat $(ANTENNA_CASES)/bad.log; \
 		test $$status -eq 1 && grep -q "^FAIL case a violates" $(ANTENNA_CASES)/bad.log
+
+# strict antenna check of the top's GDS, with the metal inside the blocks
+ANTENNA_STRICT := $(PYTHON) scripts/antenna_strict.py
+ANTENNA_STRICT_BUILD := $(CHECKS_BUILD)/antenna_strict
+ANTENNA_STRICT_CASE := tests/antenna_strict/case.py
+
+.PHONY: antenna-strict-top antenna-strict-case antenna-strict-case-bad
+
+antenna-strict-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def
+	$(ANTENNA_STRICT) --gds $(TOP_BUILD)/final.gds --top $(TOP) --def $(TOP_BUILD)/final.def \
+		--lef $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(PARTITION_LEF) \
+		--threads $(THREADS) --out $(ANTENNA_STRICT_BUILD)/$(TOP)
+
+# both gates of the case protected: must pass
+antenna-strict-case:
+	mkdir -p $(ANTENNA_STRICT_BUILD)/case
+	$(KLAYOUT) -b -r $(ANTENNA_STRICT_CASE) -rd output=$(ANTENNA_STRICT_BUILD)/case/case.gds -rd protect_a=1
+	$(ANTENNA_STRICT) --gds $(ANTENNA_STRICT_BUILD)/case/case.gds --top antenna_case --threads 2 \
+		--out $(ANTENNA_STRICT_BUILD)/case
+
+# gate a without its diode: must fail on that gate alone, at a ratio of 500
+antenna-strict-case-bad:
+	mkdir -p $(ANTENNA_STRICT_BUILD)/bad
+	$(KLAYOUT) -b -r $(ANTENNA_STRICT_CASE) -rd output=$(ANTENNA_STRICT_BUILD)/bad/case.gds
+	$(ANTENNA_STRICT) --gds $(ANTENNA_STRICT_BUILD)/bad/case.gds --top antenna_case --threads 2 \
+		--out $(ANTENNA_STRICT_BUILD)/bad > $(ANTENNA_STRICT_BUILD)/bad.log; \
+		status=$$?; cat $(ANTENNA_STRICT_BUILD)/bad.log; \
+		test $$status -eq 1 && test $$(grep -c "^violation:" $(ANTENNA_STRICT_BUILD)/bad.log) -eq 1 && \
+		grep -q "^violation: ratio 500.0 at Metal1, against 200, first broken at Ant.b_Metal1, in antenna_case at (1.00, 0.50)" \
+			$(ANTENNA_STRICT_BUILD)/bad.log

@@ -78,7 +78,7 @@ $(DETECTOR_BUILD)/drt.odb: $(call hashes,$(DETECTOR_BUILD)/grt.odb flow/drt.tcl)
 $(DETECTOR_BUILD)/drt.spef: $(call hashes,$(DETECTOR_BUILD)/drt.odb flow/extract.tcl) $(DETECTOR_CORNERS_INPUTS)
 	$(call run_openroad,$(DETECTOR_CORNERS_ENV) STAGE=drt,extract,$(DETECTOR_BUILD)/logs/extract_drt.log)
 
-$(DETECTOR_BUILD)/eco.odb: $(call hashes,$(DETECTOR_BUILD)/drt.odb $(DETECTOR_BUILD)/drt.spef flow/eco.tcl) \
+$(DETECTOR_BUILD)/eco.odb: $(call hashes,$(DETECTOR_BUILD)/drt.odb $(DETECTOR_BUILD)/drt.spef flow/eco.tcl flow/port_diodes.tcl) \
 		$(DETECTOR_CORNERS_INPUTS)
 	$(call run_openroad,$(DETECTOR_CORNERS_ENV) SOURCE=drt TARGET=eco,eco,$(DETECTOR_BUILD)/logs/eco.log)
 

@@ -69,6 +69,17 @@ lassign [port_diodes $block $diode_master $diode_reach port_diode_$output_stage 
 puts "diodes at the input ports: $port_diode_count, gates without one: $uncovered_gates"
 dict set figures "port diodes" $port_diode_count
 dict set figures "bare port gates" $uncovered_gates
+
+# diodes at the hardened blocks' pins
+# the macro pin buffers and repair put new gates on the blocks' nets
+set macro_diode_check [info exists eco_macro_diodes]
+if {$macro_diode_check} {
+  set pin_diode_reach [expr {round($eco_macro_diodes * $dbu)}]
+  lassign [macro_diodes $block $diode_master $diode_reach $pin_diode_reach macro_diode_$output_stage 1 $tie_cells] \
+    macro_diode_count
+  puts "diodes at the hardened blocks' pins: $macro_diode_count"
+  dict set figures "block diodes" $macro_diode_count
+}
 global_connect
 
 # legalization
@@ -132,6 +143,12 @@ foreach gate $bare_gates {
   puts $file [format "%s %s %s" $name $net [expr {$nearest eq "" ? "none" : [format %.2f [expr {$nearest / double($dbu)}]]}]]
 }
 close $file
+if {$macro_diode_check} {
+  lassign [macro_diodes $block $diode_master $diode_reach $pin_diode_reach "" 0 $tie_cells] found bare_places
+  write_bare_places $reports/$output_stage.macro_pins.txt $bare_places $dbu
+  puts "block pins and gates without a diode after legalization: [llength $bare_places]"
+  dict set figures "bare block pins" [llength $bare_places]
+}
 
 # wires of moved, resized and new cells
 foreach inst [$block getInsts] {

@@ -69,3 +69,102 @@ proc port_diodes {block master reach prefix insert {measure origin} {mark ""}} {
   }
   return [list $added $uncovered $bare]
 }
+
+# diodes at the hardened blocks' pins
+# A block's abstract gives the top no view of the metal inside it, and the
+# block's driver or gates may join the net only through a higher metal, so a
+# net across the block's edge can break the antenna rule in the GDS while
+# check_antennas passes. Each input pin of a block gets a diode within
+# pin_reach of the pin, and each gate that a block drives a diode within
+# reach of its outline. A net that a tie cell drives is left out, since the
+# tie's own diffusion joins it on Metal1 beside the pin. With insert 0, the
+# pins and gates that lack a diode are only counted and listed.
+proc point_distance {x y diode_box} {
+  lassign $diode_box diode_x diode_y diode_x_max diode_y_max
+  set gap_x [expr {max(0, max($diode_x - $x, $x - $diode_x_max))}]
+  set gap_y [expr {max(0, max($diode_y - $y, $y - $diode_y_max))}]
+  return [expr {$gap_x + $gap_y}]
+}
+
+proc macro_diodes {block master reach pin_reach prefix insert ties} {
+  set added 0
+  set bare {}
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set name [$net getName]
+      if {![dict exists $diodes $name]} {
+        set boxes {}
+        set tied 0
+        foreach other [$net getITerms] {
+          set other_master [[$other getInst] getMaster]
+          if {$other_master eq $master} {
+            set box [[$other getInst] getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          } elseif {[$other isOutputSignal] && [$other_master getName] in $ties} {
+            set tied 1
+          }
+        }
+        dict set diodes $name $boxes
+        dict set tied_nets $name $tied
+      }
+      if {[dict get $tied_nets $name]} continue
+      # the places that need a diode: the pin itself, or each gate it drives
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend places [list pin [$inst getName]/[[$iterm getMTerm] getName] $x $y $pin_reach ""]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach sink [$net getITerms] {
+          set gate [$sink getInst]
+          if {![$sink isInputSignal] || [[$gate getMaster] isBlock] || [$gate getMaster] eq $master} continue
+          lassign [$gate getLocation] x y
+          lappend places [list gate [$gate getName] $x $y $reach $gate]
+        }
+      }
+      foreach place $places {
+        lassign $place kind what x y limit gate
+        set nearest ""
+        foreach diode_box [dict get $diodes $name] {
+          if {$kind eq "pin"} {
+            set distance [point_distance $x $y $diode_box]
+          } else {
+            set distance [cell_distance gap $gate $diode_box]
+          }
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest ne "" && $nearest <= $limit} continue
+        if {!$insert} {
+          lappend bare [list $kind $what $name $nearest]
+          continue
+        }
+        set diode [odb::dbInst_create $block $master ${prefix}_$added]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        dict lappend diodes $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        incr added
+      }
+    }
+  }
+  return [list $added $bare]
+}
+
+# the list of pins and gates without a diode, distances in um
+proc write_bare_places {path bare dbu} {
+  set file [open $path w]
+  puts $file "kind place net nearest_diode_um"
+  foreach entry $bare {
+    lassign $entry kind what net nearest
+    puts $file [format "%s %s %s %s" $kind $what $net \
+      [expr {$nearest eq "" ? "none" : [format %.2f [expr {$nearest / double($dbu)}]]}]]
+  }
+  close $file
+}

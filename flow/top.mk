@@ -100,7 +100,7 @@ TOP_CORNERS_INPUTS := $(TOP_STAGE_INPUTS) $(TOP_LIBS_FAST) \
 $(TOP_BUILD)/cts.odb: $(call hashes,$(TOP_BUILD)/place.odb flow/top/cts.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV),top/cts,$(TOP_BUILD)/logs/cts.log)
 
-$(TOP_BUILD)/grt.odb: $(call hashes,$(TOP_BUILD)/cts.odb flow/top/grt.tcl flow/top/macro_pins.tcl) $(TOP_CORNERS_INPUTS)
+$(TOP_BUILD)/grt.odb: $(call hashes,$(TOP_BUILD)/cts.odb flow/top/grt.tcl flow/top/macro_pins.tcl flow/port_diodes.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV),top/grt,$(TOP_BUILD)/logs/grt.log)
 
 $(TOP_BUILD)/drt.odb: $(call hashes,$(TOP_BUILD)/grt.odb flow/drt.tcl) $(TOP_CORNERS_INPUTS)
@@ -111,14 +111,14 @@ $(TOP_BUILD)/drt.odb: $(call hashes,$(TOP_BUILD)/grt.odb flow/drt.tcl) $(TOP_COR
 $(TOP_BUILD)/drt.spef: $(call hashes,$(TOP_BUILD)/drt.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=drt,extract,$(TOP_BUILD)/logs/extract_drt.log)
 
-$(TOP_BUILD)/repair.odb: $(call hashes,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl) \
+$(TOP_BUILD)/repair.odb: $(call hashes,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl flow/port_diodes.tcl) \
 		$(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=drt TARGET=repair,eco,$(TOP_BUILD)/logs/repair.log)
 
 $(TOP_BUILD)/repair.spef: $(call hashes,$(TOP_BUILD)/repair.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=repair,extract,$(TOP_BUILD)/logs/extract_repair.log)
 
-$(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl) \
+$(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl flow/port_diodes.tcl) \
 		$(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=repair TARGET=eco,eco,$(TOP_BUILD)/logs/eco.log)
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # landing checks: function on both levels, the partition flow to global
-# placement with its floorplan check, the antenna checker's diode case, and
-# the early sign-off of both levels
+# placement with its floorplan check, the antenna checker's diode case, the
+# strict antenna check's case, and the early sign-off of both levels
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -31,6 +31,8 @@ step floorplan-check-fails-on-bad-input make check-floorplan-detector-bad
 step early-detector signoff run signoff/sdl_detector.toml --early build/sdl_detector/gpl.odb --out build/signoff/ci_detector_early -j "${THREADS:-8}"
 step antenna-diode-case make antenna-diode-case
 step antenna-diode-case-fails-on-bad-input make antenna-diode-case-bad
+step antenna-strict-case make antenna-strict-case
+step antenna-strict-case-fails-on-bad-input make antenna-strict-case-bad
 step synth-top make synth-top
 step early-top signoff run signoff/sdl_top.toml --early build/sdl_top/synth.v --out build/signoff/ci_top_early -j "${THREADS:-8}"
 

@@ -1,5 +1,8 @@
 include = "signoff/sdl_top.limits.toml"
 design = "design.json"
+# every tool's time-out doubled, for machines slower than the one whose run
+# times the README gives
+patience = 2
 
 [files]
 synth = "build/sdl_top/synth.v"

@@ -13,44 +13,23 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# antenna cells at the partitions' pins
-# The partition's abstract states no antenna areas, so a net across its edge
-# can break the rule in the GDS while check_antennas passes. A diode goes
-# beside each partition input and beside each gate that a partition drives.
+# diodes at the hardened blocks' pins
+# The abstracts of the partitions and SRAMs state no metal inside them, so a
+# net across a block's edge can break the antenna rule in the GDS while
+# check_antennas passes. A diode goes beside each input of a partition or an
+# SRAM and beside each gate that one drives (flow/port_diodes.tcl).
 set diode [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-proc add_diode {block master net x y} {
-  set inst [odb::dbInst_create $block $master partition_diode_$::diodes]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr ::diodes
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [is_sram $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      add_diode $block $diode $net $x $y
-    } else {
-      foreach sink [$net getITerms] {
-        if {$sink eq $iterm || ![$sink isInputSignal]} continue
-        lassign [[$sink getInst] getLocation] x y
-        add_diode $block $diode $net $x $y
-      }
-    }
-  }
-}
-puts "antenna cells at the partitions' pins: $diodes"
+source flow/port_diodes.tcl
+set dbu [$block getDbUnitsPerMicron]
+set diode_reach [expr {round($port_diode_reach * $dbu)}]
+set pin_diode_reach [expr {round(($port_diode_reach + $macro_halo) * $dbu)}]
+lassign [macro_diodes $block $diode $diode_reach $pin_diode_reach macro_diode_grt 1 $tie_cells] diodes
+puts "diodes at the hardened blocks' pins: $diodes"
 
 # diodes at the top's own input ports
 # They go in here, so that the first global route takes them. Placed during
 # the repair rounds, 160 of them stopped the incremental route with GRT-0183
 # (run top-08-port-diodes).
-source flow/port_diodes.tcl
-set diode_reach [expr {round($port_diode_reach * [$block getDbUnitsPerMicron])}]
 lassign [port_diodes $block $diode $diode_reach port_diode_grt 1] port_diode_count
 puts "diodes at the input ports: $port_diode_count"
 global_connect
@@ -72,7 +51,15 @@ puts "macro pins with a buffer of their own: $buffered"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# the macro pin buffers and repair put new gates on the blocks' nets
+lassign [macro_diodes $block $diode $diode_reach $pin_diode_reach macro_diode_grt_repair 1 $tie_cells] \
+  repair_diodes
+puts "diodes at the hardened blocks' pins after repair: $repair_diodes"
+global_connect
 detailed_placement
+lassign [macro_diodes $block $diode $diode_reach $pin_diode_reach "" 0 $tie_cells] found bare_places
+write_bare_places $reports/grt.macro_pins.txt $bare_places $dbu
+puts "block pins and gates without a diode after legalization: [llength $bare_places]"
 global_route -end_incremental
 
 # antennas
@@ -91,7 +78,8 @@ write_flat_clock_figures $file $block
 set late [write_top_sram_clock_figures $file $block]
 write_area_figures $file $block
 puts $file [format "%-16s %d" overflow $overflow]
-puts $file [format "%-16s %d" "partition diodes" $diodes]
+puts $file [format "%-16s %d" "block diodes" [expr {$diodes + $repair_diodes}]]
+puts $file [format "%-16s %d" "bare block pins" [llength $bare_places]]
 puts $file [format "%-16s %d" "port diodes" $port_diode_count]
 puts $file [format "%-16s %d" "macro pin buffers" $buffered]
 close $file

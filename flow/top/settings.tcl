@@ -104,6 +104,11 @@ set port_diode_reach 10.0
 set eco_port_diodes 0
 # a port gate counts as served by a diode within reach of its outline
 set port_diode_measure gap
+# The repair rounds give a diode to each pin of a partition or an SRAM, and to
+# each gate that one drives, that has none of its net within reach: a pin
+# within the reach plus the banks' halo, where no cell may stand.
+set eco_macro_diodes [expr {$port_diode_reach + $macro_halo}]
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
 # extraction
 # the kit's rules are nominal, and its other rule sets lie about 12% either
