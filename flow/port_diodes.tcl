@@ -74,11 +74,15 @@ proc port_diodes {block master reach prefix insert {measure origin} {mark ""}} {
 # A block's abstract gives the top no view of the metal inside it, and the
 # block's driver or gates may join the net only through a higher metal, so a
 # net across the block's edge can break the antenna rule in the GDS while
-# check_antennas passes. Each input pin of a block gets a diode within
-# pin_reach of the pin, and each gate that a block drives a diode within
-# reach of its outline. A net that a tie cell drives is left out, since the
-# tie's own diffusion joins it on Metal1 beside the pin. With insert 0, the
-# pins and gates that lack a diode are only counted and listed.
+# check_antennas passes. Each input pin of a block gets a diode of its own,
+# and so does each gate that a block drives, unless a diode of its net lies
+# within reach: pin_reach of the pin, or reach of the gate's outline. Each
+# diode carries the place that it serves, so a place gets one diode only,
+# however far legalization moved it: a second one lands no nearer in the rows
+# that are full. A net that a tie cell drives is left out, since the tie's own
+# diffusion joins it on Metal1 beside the pin. With insert 0, the places whose
+# nearest diode lies beyond reach are only listed, with whether they have one
+# of their own.
 proc point_distance {x y diode_box} {
   lassign $diode_box diode_x diode_y diode_x_max diode_y_max
   set gap_x [expr {max(0, max($diode_x - $x, $x - $diode_x_max))}]
@@ -92,6 +96,7 @@ proc macro_diodes {block master reach pin_reach prefix insert ties} {
   set width [$master getWidth]
   set height [$master getHeight]
   set diodes {}
+  set tied_nets {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -99,25 +104,28 @@ proc macro_diodes {block master reach pin_reach prefix insert ties} {
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
       set name [$net getName]
       if {![dict exists $diodes $name]} {
-        set boxes {}
+        set found {}
         set tied 0
         foreach other [$net getITerms] {
-          set other_master [[$other getInst] getMaster]
+          set other_inst [$other getInst]
+          set other_master [$other_inst getMaster]
           if {$other_master eq $master} {
-            set box [[$other getInst] getBBox]
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set box [$other_inst getBBox]
+            set serves [odb::dbStringProperty_find $other_inst macro_diode_serves]
+            lappend found [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+              [expr {$serves eq "NULL" ? "" : [$serves getValue]}]]
           } elseif {[$other isOutputSignal] && [$other_master getName] in $ties} {
             set tied 1
           }
         }
-        dict set diodes $name $boxes
+        dict set diodes $name $found
         dict set tied_nets $name $tied
       }
       if {[dict get $tied_nets $name]} continue
       # the places that need a diode: the pin itself, or each gate it drives
       set places {}
       if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
+        lassign [$iterm getAvgXY] found_xy x y
         lappend places [list pin [$inst getName]/[[$iterm getMTerm] getName] $x $y $pin_reach ""]
       } elseif {[$iterm isOutputSignal]} {
         foreach sink [$net getITerms] {
@@ -130,7 +138,12 @@ proc macro_diodes {block master reach pin_reach prefix insert ties} {
       foreach place $places {
         lassign $place kind what x y limit gate
         set nearest ""
-        foreach diode_box [dict get $diodes $name] {
+        set own 0
+        foreach diode [dict get $diodes $name] {
+          lassign $diode diode_box serves
+          if {$serves eq "$kind $what"} {
+            set own 1
+          }
           if {$kind eq "pin"} {
             set distance [point_distance $x $y $diode_box]
           } else {
@@ -141,15 +154,18 @@ proc macro_diodes {block master reach pin_reach prefix insert ties} {
           }
         }
         if {$nearest ne "" && $nearest <= $limit} continue
-        if {!$insert} {
-          lappend bare [list $kind $what $name $nearest]
+        if {!$insert || $own} {
+          if {!$insert} {
+            lappend bare [list $kind $what $name $nearest $own]
+          }
           continue
         }
         set diode [odb::dbInst_create $block $master ${prefix}_$added]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect $net
-        dict lappend diodes $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        odb::dbStringProperty_create $diode macro_diode_serves "$kind $what"
+        dict lappend diodes $name [list [list $x $y [expr {$x + $width}] [expr {$y + $height}]] "$kind $what"]
         incr added
       }
     }
@@ -157,14 +173,15 @@ proc macro_diodes {block master reach pin_reach prefix insert ties} {
   return [list $added $bare]
 }
 
-# the list of pins and gates without a diode, distances in um
+# the list of pins and gates whose nearest diode lies beyond reach, distances
+# in um, and whether the place has a diode of its own
 proc write_bare_places {path bare dbu} {
   set file [open $path w]
-  puts $file "kind place net nearest_diode_um"
+  puts $file "kind place net nearest_diode_um own_diode"
   foreach entry $bare {
-    lassign $entry kind what net nearest
-    puts $file [format "%s %s %s %s" $kind $what $net \
-      [expr {$nearest eq "" ? "none" : [format %.2f [expr {$nearest / double($dbu)}]]}]]
+    lassign $entry kind what net nearest own
+    puts $file [format "%s %s %s %s %s" $kind $what $net \
+      [expr {$nearest eq "" ? "none" : [format %.2f [expr {$nearest / double($dbu)}]]}] [expr {$own ? "yes" : "no"}]]
   }
   close $file
 }

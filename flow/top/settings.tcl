@@ -105,8 +105,9 @@ set eco_port_diodes 0
 # a port gate counts as served by a diode within reach of its outline
 set port_diode_measure gap
 # The repair rounds give a diode to each pin of a partition or an SRAM, and to
-# each gate that one drives, that has none of its net within reach: a pin
-# within the reach plus the banks' halo, where no cell may stand.
+# each gate that one drives, that has neither a diode of its own nor one of
+# its net within reach: for a pin, the reach plus the banks' halo, where no
+# cell may stand.
 set eco_macro_diodes [expr {$port_diode_reach + $macro_halo}]
 set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
