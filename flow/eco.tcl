@@ -40,15 +40,21 @@ global_route -start_incremental
 # changed, with any figures for the report
 set rerouted {}
 set figures {}
+# ECO_EDITS names other edits for a stage of its own
 set edits $::env(LEVEL_DIR)/eco.tcl
+if {[info exists ::env(ECO_EDITS)]} {
+  set edits $::env(ECO_EDITS)
+}
 if {[file exists $edits]} {
   source $edits
 }
 
-# slew, capacitance and timing on the extracted wires
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# slew, capacitance and timing on the extracted wires, unless ECO_REPAIR is 0
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # diodes at the input ports
 # repair can put new gates on a port's net after the routed diodes

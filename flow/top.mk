@@ -122,7 +122,15 @@ $(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.
 		$(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=repair TARGET=eco,eco,$(TOP_BUILD)/logs/eco.log)
 
-$(TOP_BUILD)/final.odb: $(call hashes,$(TOP_BUILD)/eco.odb flow/top/final.tcl) $(TOP_CORNERS_INPUTS)
+# drivers over the slew target on the last round's extracted wires, resized
+$(TOP_BUILD)/eco.spef: $(call hashes,$(TOP_BUILD)/eco.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=eco,extract,$(TOP_BUILD)/logs/extract_eco.log)
+
+$(TOP_BUILD)/drivers.odb: $(call hashes,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/eco.tcl flow/top/drivers.tcl flow/port_diodes.tcl) \
+		$(TOP_CORNERS_INPUTS)
+	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=eco TARGET=drivers ECO_EDITS=flow/top/drivers.tcl ECO_REPAIR=0,eco,$(TOP_BUILD)/logs/drivers.log)
+
+$(TOP_BUILD)/final.odb: $(call hashes,$(TOP_BUILD)/drivers.odb flow/top/final.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV),top/final,$(TOP_BUILD)/logs/final.log)
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_fast.spef: \

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/figures.tcl
 source $::env(LEVEL_DIR)/clock.tcl
-load_design eco.odb
+load_design drivers.odb
 set block [ord::get_db_block]
 set reports $build/reports
 
