@@ -111,14 +111,14 @@ $(TOP_BUILD)/drt.odb: $(call hashes,$(TOP_BUILD)/grt.odb flow/drt.tcl) $(TOP_COR
 $(TOP_BUILD)/drt.spef: $(call hashes,$(TOP_BUILD)/drt.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=drt,extract,$(TOP_BUILD)/logs/extract_drt.log)
 
-$(TOP_BUILD)/repair.odb: $(call hashes,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl flow/port_diodes.tcl) \
+$(TOP_BUILD)/repair.odb: $(call hashes,$(TOP_BUILD)/drt.odb $(TOP_BUILD)/drt.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl flow/top/drivers_common.tcl flow/port_diodes.tcl) \
 		$(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=drt TARGET=repair,eco,$(TOP_BUILD)/logs/repair.log)
 
 $(TOP_BUILD)/repair.spef: $(call hashes,$(TOP_BUILD)/repair.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=repair,extract,$(TOP_BUILD)/logs/extract_repair.log)
 
-$(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl flow/port_diodes.tcl) \
+$(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.spef flow/eco.tcl flow/top/eco.tcl flow/top/macro_pins.tcl flow/top/drivers_common.tcl flow/port_diodes.tcl) \
 		$(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=repair TARGET=eco,eco,$(TOP_BUILD)/logs/eco.log)
 
@@ -126,7 +126,7 @@ $(TOP_BUILD)/eco.odb: $(call hashes,$(TOP_BUILD)/repair.odb $(TOP_BUILD)/repair.
 $(TOP_BUILD)/eco.spef: $(call hashes,$(TOP_BUILD)/eco.odb flow/extract.tcl) $(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) STAGE=eco,extract,$(TOP_BUILD)/logs/extract_eco.log)
 
-$(TOP_BUILD)/drivers.odb: $(call hashes,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/eco.tcl flow/top/drivers.tcl flow/port_diodes.tcl) \
+$(TOP_BUILD)/drivers.odb: $(call hashes,$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef flow/eco.tcl flow/top/drivers.tcl flow/top/drivers_common.tcl flow/port_diodes.tcl) \
 		$(TOP_CORNERS_INPUTS)
 	$(call run_openroad,$(TOP_CORNERS_ENV) SOURCE=eco TARGET=drivers ECO_EDITS=flow/top/drivers.tcl ECO_REPAIR=0,eco,$(TOP_BUILD)/logs/drivers.log)
 

@@ -8,19 +8,7 @@
 # its kind until it is under it, the wire being the same. A driver that is
 # already the largest gets a buffer beside it, as the rounds do (eco.tcl),
 # unless it is a buffer itself.
-proc larger_sizes {master} {
-  if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
-    return {}
-  }
-  set sizes {}
-  foreach larger {2 4 8 16} {
-    if {$larger <= $size || [lsearch -exact $::env(DONT_USE) ${base}_$larger] >= 0} continue
-    if {[[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
-      lappend sizes ${base}_$larger
-    }
-  }
-  return $sizes
-}
+source $::env(LEVEL_DIR)/drivers_common.tcl
 
 proc net_slew {net} {
   set worst 0.0
@@ -39,14 +27,8 @@ set slew_target [expr {$weak_driver_limit * (1.0 - $eco_slew_margin / 100.0)}]
 set resized 0
 set buffered 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  set driver [cell_driver $net]
+  if {$driver eq ""} continue
   set before [net_slew $net]
   if {$before <= $slew_target} continue
   set inst [$driver getInst]

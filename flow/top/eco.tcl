@@ -96,32 +96,15 @@ dict set figures "macro pins" $buffered
 # keeps the slew of a long wire, as a sg13g2_nor2_2 did at 1.0 ns on 300 um of
 # APB logic. Such a driver over the repair target gets a buffer beside it that
 # drives the net.
-proc largest_size {master} {
-  if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
-    return 1
-  }
-  foreach larger {2 4 8 16} {
-    if {$larger <= $size || [lsearch -exact $::env(DONT_USE) ${base}_$larger] >= 0} continue
-    if {[[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
+source $::env(LEVEL_DIR)/drivers_common.tcl
 set slew_target [expr {$weak_driver_limit * (1.0 - $eco_slew_margin / 100.0)}]
 set weak_drivers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  set driver [cell_driver $net]
+  if {$driver eq ""} continue
   set inst [$driver getInst]
   set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
-  if {[get_property $pin slew_max] <= $slew_target || ![largest_size [$inst getMaster]]} continue
+  if {[get_property $pin slew_max] <= $slew_target || [llength [larger_sizes [$inst getMaster]]] > 0} continue
   lassign [$inst getLocation] x y
   insert_buffer -buffer_cell $weak_driver_buffer -net [sta::find_net [$net getName]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
