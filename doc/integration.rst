@@ -214,7 +214,10 @@ The partial metal and cut areas count the level's own wires on that net only, no
 Inside the partition and inside the top, a diode is placed beside every gate on an input port's net before the first global route, and the partition's repair round adds one for each gate that repair puts there later.
 The top's repair adds none, so 91 gates that repair put behind the top's input pins (hold, input and wire buffers) have no diode within 10 um, though the antenna checks find no violation.
 Diodes given to them after the global route led the repair rounds to detour long partition input nets, so the release leaves them out (run top-16-port-gate-detours).
-The top also has a diode beside each partition input and beside each gate that a partition drives.
+Neither abstract states the metal inside the level's own blocks, and a driver inside a block may join the pin only through a higher metal, so a chip's antenna check that reads the abstracts cannot judge a net that crosses the edge.
+Inside the top, every input pin of a partition or an SRAM, and every gate that a partition or an SRAM drives, has a diode of its own or one of its net within reach (10 um of a gate's outline, 20 um of a pin), placed before the first global route, after the global route's repair and in each repair round.
+``make antenna-strict-top`` runs the kit's antenna deck with a diffusion counted only from the metal that joins it on the top's whole GDS, partitions and SRAMs included (README, Open items, for its result).
+A chip that places ``sdl_top`` should do the same at its own level: a diode beside each ``sdl_top`` input and beside each gate that an ``sdl_top`` output drives, and the stricter deck on the chip's GDS.
 
 Fill and density
 ----------------

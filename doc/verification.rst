@@ -364,12 +364,29 @@ Results
      - routed (run top-05-signoff)
      - pass, chains of 3,925, 3,925, 3,925, 3,911 and 402 registers
      - 18 min
+   * - scan shift, ``sdl_top``
+     - routed (run top-21-strict-antenna, release 1.2's layout)
+     - pass, chains of 3,925, 3,925, 3,925, 3,910 and 402 registers
+     - 55 min (3,298 s of simulation)
    * - four-state, both levels
      - routed (run top-05-signoff)
      - pass
      - under 1 min each
 
+The top's simulations run with a time-out of four hours and the partition's with the scripts' defaults (30 minutes for the four-state simulation, an hour for the scan shift).
+
 The placed top first failed on chains 0 to 3, because the stitch step left the name of the top's port ``scan_out[k]`` on the net from ``u_detector3``, and ``write_verilog`` shorted it to the port. The stitch step now renames that net.
+
+Strict antenna check
+--------------------
+
+Sign-off's antenna check reads a block only through its abstract, and the kit's deck counts a gate as protected once any diffusion joins its net on some layer, even a driver that only a higher metal joins.
+``scripts/antenna_strict.py`` runs a copy of the kit's antenna deck, written at run time into the output folder, in which a layer's area counts towards a gate's cumulative ratio unless the net as joined up to that layer holds more than 0.16 um2 of diffusion. It runs on the top's filled GDS with the partitions and SRAMs in it, so the metal inside them counts.
+The copy is made by three edits of the kit's deck, and the check cannot run, and fails, when one of them does not match exactly once.
+Every marker is a violation. The script names the top-level cell that holds each gate, from the DEF, and its worst ratio and layer, and fails on any marker, on a report that it cannot read, on a value that it does not recognize and on a deck that did not reach its last rule.
+
+``tests/antenna_strict/case.py`` draws two gates of 0.2 um2, each with 100 um2 of Metal1 on its poly (a ratio of 500). Gate b has a diffusion joined by Metal1; gate a has one only in the good case. ``make antenna-strict-case`` must pass and ``make antenna-strict-case-bad`` must fail on gate a alone at a ratio of 500, and both do.
+On release 1.2's layout the check found eight ``sg13g2_buf_4`` macro pin buffers on partition outputs over the limit, at 237.5 to 380.5 (run top-21-strict-antenna).
 
 Cross-level checks
 ------------------

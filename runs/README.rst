@@ -344,3 +344,30 @@ Releases are signed off by one clean ``make signoff`` each, and are rebuilt by c
      - 0
      - 0
      - 416,183
+   * - `top-21-strict-antenna <top-21-strict-antenna.rst>`_
+     - ``sdl_top``
+     - filled GDS of 1998942, byte for byte release 1.2's; the strict antenna check names eight macro pin buffers on partition outputs over 200 (237.5 to 380.5); top scan shift 3,298 s
+     - 0.246
+     - 0.000
+     - 0.065
+     - 0
+     - 0
+     - 416,183
+   * - `top-22-block-diodes <top-22-block-diodes.rst>`_
+     - ``sdl_top``
+     - clean ``make signoff`` at 1a997b3, diodes at every block pin and every gate a block drives: strict antenna check without a marker, partition SIGNOFF PASS, top sign-off fails ``electrical`` (366.9 fF against 300 fF at one repair buffer)
+     - 0.260
+     - 0.000
+     - 0.062
+     - 0
+     - 0
+     - 421,489
+   * - `top-23-driver-sizing <top-23-driver-sizing.rst>`_
+     - ``sdl_top``
+     - development build of the driver sizing stage on the second round of top-22-block-diodes: five drivers resized, no pin over a limit, ``electrical`` and ``slack`` pass, one net detoured 2.9 mm
+     - 0.260
+     - 0.000
+     - 0.062
+     - 0
+     - 0
+     - 421,523

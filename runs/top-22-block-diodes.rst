@@ -1,0 +1,61 @@
+Diodes at the blocks' pins: clean make signoff
+==============================================
+
+This run is ``make signoff`` in a fresh clone at commit 1a997b3, with an empty build folder and the whole locked set copied beside the clone, started at 05:09 (flow on four threads, both sign-off runs at the release bars).
+Against release 1.2 its flow gives every input pin of a partition or an SRAM, and every gate that one drives, a diode of its own or one of its net within reach, before the first global route, after the global route's repair and in each repair round, and ``make signoff`` runs the strict antenna check of the top's GDS.
+The partition's filled GDS is byte for byte that of releases 1.0 to 1.2 (MD5 ``3d7e0673...``). The top's filled GDS has MD5 ``fa3aec5f...``.
+
+.. image:: top-22-block-diodes.png
+   :width: 700
+
+Diodes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the top
+     - Diodes at the blocks' pins
+     - Macro pin buffers
+   * - global route, before the first route
+     - 906 (360 in release 1.2, at the partitions alone)
+     - 
+   * - global route, after repair
+     - 385, one for each new macro pin buffer
+     - 385
+   * - first repair round
+     - 42
+     - 42
+   * - second repair round
+     - 16
+     - 16
+
+The final layout holds 1,587 ``sg13g2_antennanp``, against 582 in release 1.2, and 421,489 um2 of standard cells against 416,183.
+Legalization put the diodes of 683 places beyond reach of them (10 um of a gate's outline, 20 um of a pin), every one of which has a diode of its own (``build/sdl_top/reports/eco.macro_pins.txt``): a place gets one diode only, since a second lands no nearer in rows that are full.
+The first detailed route left one antenna violation for ``repair_antennas``, against 20 in release 1.2's build (run top-21-strict-antenna).
+
+The first global route took the 1.37 mm wire from the ``clk_core`` pin to the clock root on Metal2 in place of Metal4, which put 0.31 ns more insertion delay on every register in the global route's estimate (4.003 against 3.685 ns at the slow corner). Once extracted the top's slow-corner latency is 3.545 ns. The cause of the layer change was not traced.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - partition sign-off, release bars
+     - SIGNOFF PASS, 30 checks, ``record`` 23 of 23
+   * - top, flow's final report
+     - setup +0.260 ns (slow), hold +0.062 ns (fast); 16 pins over the flow's 1.0 ns transition limit, up to 2.37 ns at ``wire14039/X``
+   * - strict antenna check of the top's filled GDS
+     - pass: no marker (1,190 s on four threads, run beside the top's sign-off on the same GDS)
+   * - top sign-off, release bars
+     - ``electrical`` fails: ``wire14039/X`` drives 366.9 fF at the slow corner and 328.7 fF at the typical one, against 300 fF
+   * - scan shift and four-state of the routed netlists
+     - the four-state simulations of both levels (RTL, synthesized and routed) and the partition's scan shift passed; the top's scan shift was still running when this record was written
+   * - cross-level checks
+     - not yet run when this record was written
+
+``wire14039`` is a ``sg13g2_buf_1`` that the second repair round's ``repair_design`` put on ``pixel0_feed_data[11]``, between the pixel feed register and the partition's input. Repair in the rounds sizes and buffers from the wire-load model, since it has no wire estimate there (EST-0027), so it chose the smallest buffer for a wire that the reroute then made long. The rounds run no check after their own repair, and the final stage repairs nothing, so the miss reached sign-off.
+The fix is a last stage on the routed top that resizes drivers on the extracted wires (run top-23-driver-sizing).

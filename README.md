@@ -17,6 +17,14 @@ Tables load and drain over 64-bit AXI4-Stream between tiles, and the host config
 
 A release is rebuilt by checking out its commit (`git checkout a9b4925`) in a fresh clone and running `make signoff` with an empty build folder. The commit is on the main line, so every clone of it holds the release. Each release also has an annotated tag (`v1.0`, `v1.1`, `v1.2`) on the commit that adds its records and documents, which a clone carries only where tags are fetched. The records and documents change no input of the flow, so both commits give the same layout. From release 1.2 on, that commit also renews the recorded sign-off figures (`runs/signoff.csv`) from the release's own layout.
 
+## Main line after release 1.2
+
+The main line has no clean `make signoff` pass since release 1.2, which stays the signed-off release. Its changes since then:
+- A strict antenna check, `make antenna-strict-top`, runs a copy of the kit's antenna deck in which a diffusion counts only from the metal that joins it, on the top's whole GDS with the partitions and SRAMs in it, and is part of `make signoff`. Sign-off's antenna check reads the blocks only through their abstracts, which state no metal inside them, and the kit's deck counts a driver that only a higher metal joins, so neither sees these nets. On release 1.2's layout the check found eight `sg13g2_buf_4` macro pin buffers on partition outputs (`det_error[1]` of each partition and `scan_out[2]` and `[3]` of two) at Metal4 ratios of 237.5 to 380.5 against 200 (run top-21-strict-antenna).
+- Every input pin of a partition or an SRAM, and every gate that one drives, gets a diode of its own or one of its net within reach, before the first global route, after the global route's repair and in each repair round (commits a42d80e and 1a997b3). The clean `make signoff` of commit 1a997b3 (run top-22-block-diodes) then gave no marker in the strict check, with 1,587 diodes in the top against 582.
+- That run's top sign-off failed `electrical`: a `sg13g2_buf_1` that the second repair round put on a pixel feed net drove 366.9 fF against 300 fF, with 2.37 ns of transition against the flow's 1.0 ns. A last stage after the repair rounds now resizes, on the extracted wires, every driver over the repair target (`flow/top/drivers.tcl`). A development build of it on that run's layout left no pin over a limit and the timing unchanged, and rerouted one net 2.9 mm around the linker strip (run top-23-driver-sizing). It has not yet run in a clean `make signoff`.
+- The top's simulations have a time-out of four hours, and the top's sign-off a patience of 2. The top's scan shift took 3,298 s here against the script's default time-out of an hour (run top-21-strict-antenna).
+
 ## Release 1.2
 
 Release 1.2 is signed off from run top-20-release, one clean `make signoff` in a fresh clone at commit a9b4925 with an empty build folder.
@@ -67,6 +75,7 @@ Run top-20-release is `make signoff` in a fresh clone at commit a9b4925, the run
 | Top die area | at most 10,085,000 um2 | 10,084,217 um2 (3,757.44 x 2,683.80 um) | top-20-release |
 | Linker rate, non-conflicting candidates | at most 3.0 cycles | 3.000 cycles (bench `test=rate`) | top-20-release |
 | DRC with the kit's density rules, filled top | no marker | pass (Activ 35.4% after fill, at least 35%) | top-20-release |
+| Strict antenna check, filled top with its blocks | no gate over 200 | release 1.2's layout: 8 cells over, 237.5 to 380.5 (run top-21-strict-antenna); main line at 1a997b3: no marker (run top-22-block-diodes) | top-21-strict-antenna, top-22-block-diodes |
 | DRC with the kit's extra rules, filled top | no marker | pass (862 rules, density included, 1,497 s, the `make drc-extra-top` run on the same filled GDS) | top-20-release |
 | Flat timing with the fill joined to ground | setup and hold >= 0 | pass in both modes at both corners, func slow setup +0.083 ns | top-20-release |
 | Transition, flow limit at both levels | at most 1.0 ns | no pin over at either level | top-20-release |
@@ -111,11 +120,15 @@ The flow needs the `signoff` command of this machine, which is the project's sig
 ## Open items
 
 Weaknesses and checks not made:
+- The main line has no clean `make signoff` pass since release 1.2. Its clean run at 1a997b3 failed the top's `electrical` check on one buffer that the last repair round sized for the wire-load model (366.9 fF against 300 fF, run top-22-block-diodes). The stage that resizes such drivers was run only in a development build, where it left no pin over a limit but routed `net13276` 2,885 um for 705 um of pins, around the linker strip (run top-23-driver-sizing). A clean run of the main line is the next step.
+- In run top-22-block-diodes the first global route took the 1.37 mm wire from the `clk_core` pin to the clock root on Metal2 in place of Metal4 (0.31 ns more insertion delay in its estimate). The cause was not traced, and the flow does not hold that wire to a layer.
+- Legalization puts the diodes of 683 block pins and gates beyond reach of them (10 um of a gate, 20 um of a pin), though each has a diode of its own (run top-22-block-diodes). The strict antenna check, which judges the wires as drawn, found no gate over the limit on that layout.
+- The top's sign-off runs with a patience of 2, a margin for machines slower than this one; no sign-off time-out was seen here.
 - Timing at both levels is closed on parasitics without the fill, which is drawn in the GDS after extraction, and the top's repair rounds keep 0.25 ns of setup for it. `make crosslevel` extracts both levels again with the judged GDS's fill joined to ground and times them flat: in release 1.2 func slow setup is +0.083 ns there (run top-20-release), against +0.279 ns in release 1.1 and -0.016 ns in release 1.0. Floating fill couples less than grounded fill, so +0.083 ns is a lower bound of the setup slack, and the true value was not measured, because the extractor has no model of floating metal. The top's setup without the fill is +0.246 ns in release 1.2, so the 0.25 ns kept for the fill was not kept in full, and the fill's coupling took 0.163 ns of it.
 - Activ clears its 35% minimum by only 0.4 point (35.4% at both levels), because Activ fill can only go where no cell is placed. Shapes down to the kit's 1 um minimum gained 0.1 point, so more margin needs a floorplan change.
-- 91 of the top's port gates have no diode within 10 um of their outline (run top-20-release, listed by the last repair round in `build/sdl_top/reports/eco.port_gates.txt`). They are 78 hold buffers at the DMA and pixel inputs, 4 input buffers at the APB pins and 9 input and wire buffers at the pixel, reset and scan inputs, which repair put on the port nets after the diodes were placed, in rows that it fills. The nearest diode of their net is 10.08 to 346.62 um away (median 25.9 um over the 90 that have one), and the reset input's wire buffer has none on its net. Diodes given to such gates after the global route, with room opened by padding, led the repair rounds to detour five partition input nets with slews up to 2.55 ns, so that change was taken out (run top-16-port-gate-detours). `check_antennas`, which counts a diode only from the layer where it joins, and the kit's deck through sign-off see no violation on them.
+- 91 of the top's port gates have no diode within 10 um of their outline (run top-20-release, listed by the last repair round in `build/sdl_top/reports/eco.port_gates.txt`). They are 78 hold buffers at the DMA and pixel inputs, 4 input buffers at the APB pins and 9 input and wire buffers at the pixel, reset and scan inputs, which repair put on the port nets after the diodes were placed, in rows that it fills. The nearest diode of their net is 10.08 to 346.62 um away (median 25.9 um over the 90 that have one), and the reset input's wire buffer has none on its net. Diodes given to such gates after the global route, with room opened by padding, led the repair rounds to detour five partition input nets with slews up to 2.55 ns, so that change was taken out (run top-16-port-gate-detours). `check_antennas`, which counts a diode only from the layer where it joins, the kit's deck through sign-off and the strict antenna check (runs top-21-strict-antenna and top-22-block-diodes) see no violation on them.
 - The cause of GRT-0183 in run top-08-port-diodes was not found, because its databases were not kept, and the same change routed through on the three builds that exist (run top-15-port-gates).
-- The two SRAM bank 1 inputs that a reading without diodes joined through a higher metal put at 208.7 and 206.9 on the layout of top-07-signoff were not named in that run, so they were not measured again as such. On the routed top of 970929f `check_antennas`, which is that reading, puts every SRAM input under 200 (worst 170.3 at bank 2 `A_DIN[8]`), and adding the SRAM's own partial metal areas, which it leaves out, keeps every input under 200 (worst 180.1). The per-pin reading was not repeated on the layouts of releases 1.1 and 1.2, where the flow's `check_antennas` and sign-off's antenna check pass.
+- The two SRAM bank 1 inputs that a reading without diodes joined through a higher metal put at 208.7 and 206.9 on the layout of top-07-signoff were not named in that run, so they were not measured again as such. On the routed top of 970929f `check_antennas`, which is that reading, puts every SRAM input under 200 (worst 170.3 at bank 2 `A_DIN[8]`), and adding the SRAM's own partial metal areas, which it leaves out, keeps every input under 200 (worst 180.1). The strict antenna check, which counts the SRAM's own metal, found no SRAM input over the limit on release 1.2's layout (run top-21-strict-antenna), and the main line now gives every SRAM input a diode.
 - The top's scan chains pass as simulated, but signoff does not trace chains, so that simulation is the only check of them.
 - The top's DRC in `make signoff` leaves out the kit's extra rules, as a release over 10,000 cells does. `make drc-extra-top` runs them, and they passed on release 1.2's layout (run top-20-release).
 
@@ -123,14 +136,16 @@ Weaknesses and checks not made:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off lock, function checks of both levels with mutants and coverage, the partition flow to global placement with the floorplan check and its bad-input test, the antenna diode case, and the early sign-off of both levels. This is the test command. |
+| `make ci` | The landing checks: sign-off lock, function checks of both levels with mutants and coverage, the partition flow to global placement with the floorplan check and its bad-input test, the antenna diode case and the strict antenna check's case, each with its bad input, and the early sign-off of both levels. This is the test command. |
 | `make place-detector`, `make place-top` | Each level's flow through detailed placement. |
 | `make route-detector`, `make views-detector`, `make signoff-detector` | The partition to its filled GDS, its views for the top (with antenna data), and its full sign-off. |
 | `make route-top`, `make signoff-top` | The top to its filled GDS on the partition's views, and its full sign-off. |
-| `make signoff` | Both levels from the sources to GDS, both sign-off runs at the release bars (`SIGNOFF_RELEASE=` for a working run), the scan shift and four-state simulations of the routed netlists beside the top's sign-off, then the cross-level checks (`make crosslevel`: flat timing with and without the fill, flat clock tree, idle power, floorplan figures, summed drop). About four hours on four threads for the flow and six cores for each sign-off run. |
+| `make signoff` | Both levels from the sources to GDS, both sign-off runs at the release bars (`SIGNOFF_RELEASE=` for a working run), the scan shift and four-state simulations of the routed netlists beside the top's sign-off, then the cross-level checks (`make crosslevel`: flat timing with and without the fill, flat clock tree, idle power, floorplan figures, summed drop) beside the strict antenna check of the top's GDS. About five hours on four threads for the flow and six cores for each sign-off run. |
 | `make fill-timing` | Each level's routed database extracted again with its GDS fill joined to ground, and flat timing on those parasitics in both modes at both corners (part of `make crosslevel`, `crosslevel-bad-fill` shows the fill reader failing). |
 | `make drc-extra-top` | The top's DRC with the kit's extra rules, which `make signoff` leaves out, in `build/signoff/sdl_top_extra`. Over an hour. |
 | `make four-state`, `make scan-shift` | The reset and scan simulations of the project's own, with `four-state-bad` and `scan-shift-bad` showing that each can fail. `CHECK_STAGE=final` simulates the routed netlists. |
+| `make antenna-strict-top` | The strict antenna check of the top's filled GDS, partitions and SRAMs included: a copy of the kit's antenna deck, made at run time in `build/checks/antenna_strict/`, in which a diffusion counts only from the metal that joins it. It names the cell of every gate over the limit and fails on any. Part of `make signoff`'s last step; about 25 minutes on four threads. |
+| `make antenna-strict-case`, `make antenna-strict-case-bad` | The strict antenna check on a constructed case (`tests/antenna_strict`) with both gates protected, where it must pass, and with one gate's diode left out, where it must fail on that gate alone at a ratio of 500. Both are in `make ci`. |
 | `make antenna-diode-case`, `make antenna-diode-case-bad` | OpenROAD's antenna check on a constructed case of diodes joined on different layers, which shows that a diode counts only from the layer where it joins (`tests/antenna_diode`), and the same case with a short wire, where it must fail. Both are in `make ci`. |
 | `make crosslevel-bad` | Each cross-level script on a deliberately wrong input, where it must fail. |
 | `make handoff`, `make handoff-bad` | The checked hand-off views of both levels in `build/handoff/` (integration notes), and each view check on a broken view, where it must fail. |
