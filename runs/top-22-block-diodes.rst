@@ -34,7 +34,7 @@ The final layout holds 1,587 ``sg13g2_antennanp``, against 582 in release 1.2, a
 Legalization put the diodes of 683 places beyond reach of them (10 um of a gate's outline, 20 um of a pin), every one of which has a diode of its own (``build/sdl_top/reports/eco.macro_pins.txt``): a place gets one diode only, since a second lands no nearer in rows that are full.
 The first detailed route left one antenna violation for ``repair_antennas``, against 20 in release 1.2's build (run top-21-strict-antenna).
 
-The first global route took the 1.37 mm wire from the ``clk_core`` pin to the clock root on Metal2 in place of Metal4, which put 0.31 ns more insertion delay on every register in the global route's estimate (4.003 against 3.685 ns at the slow corner). Once extracted the top's slow-corner latency is 3.545 ns. The cause of the layer change was not traced.
+The first global route took the 1.37 mm wire from the ``clk_core`` pin to the clock root on Metal2 in place of Metal4, which put 0.31 ns more insertion delay on every register in the global route's estimate (4.003 against 3.685 ns at the slow corner). Once extracted the flat insertion delay at the slow corner is 3.961 ns, against 3.920 ns in release 1.2. The cause of the layer change was not traced.
 
 Results
 -------
@@ -51,11 +51,11 @@ Results
    * - strict antenna check of the top's filled GDS
      - pass: no marker (1,190 s on four threads, run beside the top's sign-off on the same GDS)
    * - top sign-off, release bars
-     - ``electrical`` fails: ``wire14039/X`` drives 366.9 fF at the slow corner and 328.7 fF at the typical one, against 300 fF
+     - SIGNOFF FAIL: 30 checks passed, ``record`` 24 of 24 and DRC with density (2,350 s) among them; ``electrical`` fails, since ``wire14039/X`` drives 366.9 fF at the slow corner and 328.7 fF at the typical one, against 300 fF
    * - scan shift and four-state of the routed netlists
-     - the four-state simulations of both levels (RTL, synthesized and routed) and the partition's scan shift passed; the top's scan shift was still running when this record was written
-   * - cross-level checks
-     - not yet run when this record was written
+     - pass: four partition chains (802, 802, 802, 799 registers) and five top chains (3,925, 3,925, 3,925, 3,910, 402), no unknown output after reset at RTL, synthesized and routed level; the top's scan shift took 2,647 s of simulation beside the top's sign-off
+   * - cross-level checks and the strict antenna check in ``make signoff``
+     - flat timing passed in both modes at both corners: func slow setup +0.270 ns (+0.566 ns across the boundary) and hold +0.151 ns, func fast hold +0.047 ns; with the judged GDS's fill joined to ground, func slow setup +0.135 ns. The flat clock tree (3.961 ns of insertion and 0.455 ns of skew at the slow corner, 1.733 and 0.225 at the fast), utilization (52.3%), both channels (29.76 um) and the summed drop (VDD 0.269%, VSS 0.257%) passed, and the strict antenna check again gave no marker (1,146 s). Idle power was still simulating the busy window of the routed netlist after 57 minutes when this record was written, so its result and the run's exit status are not recorded here; the run cannot end with every step passed, since the top's sign-off failed.
 
 ``wire14039`` is a ``sg13g2_buf_1`` that the second repair round's ``repair_design`` put on ``pixel0_feed_data[11]``, between the pixel feed register and the partition's input. Repair in the rounds sizes and buffers from the wire-load model, since it has no wire estimate there (EST-0027), so it chose the smallest buffer for a wire that the reroute then made long. The rounds run no check after their own repair, and the final stage repairs nothing, so the miss reached sign-off.
 The fix is a last stage on the routed top that resizes drivers on the extracted wires (run top-23-driver-sizing).

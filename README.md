@@ -121,7 +121,7 @@ The flow needs the `signoff` command of this machine, which is the project's sig
 
 Weaknesses and checks not made:
 - The main line has no clean `make signoff` pass since release 1.2. Its clean run at 1a997b3 failed the top's `electrical` check on one buffer that the last repair round sized for the wire-load model (366.9 fF against 300 fF, run top-22-block-diodes). The stage that resizes such drivers was run only in a development build, where it left no pin over a limit but routed `net13276` 2,885 um for 705 um of pins, around the linker strip (run top-23-driver-sizing). A clean run of the main line is the next step.
-- In run top-22-block-diodes the first global route took the 1.37 mm wire from the `clk_core` pin to the clock root on Metal2 in place of Metal4 (0.31 ns more insertion delay in its estimate). The cause was not traced, and the flow does not hold that wire to a layer.
+- In run top-22-block-diodes the first global route took the 1.37 mm wire from the `clk_core` pin to the clock root on Metal2 in place of Metal4 (0.31 ns more insertion delay in its estimate). Once extracted, the flat insertion delay at the slow corner was 3.961 ns against 3.920 ns in release 1.2, within the limit of 5.1 ns. The cause of the layer change was not traced, and the flow does not hold that wire to a layer.
 - Legalization puts the diodes of 683 block pins and gates beyond reach of them (10 um of a gate, 20 um of a pin), though each has a diode of its own (run top-22-block-diodes). The strict antenna check, which judges the wires as drawn, found no gate over the limit on that layout.
 - The top's sign-off runs with a patience of 2, a margin for machines slower than this one; no sign-off time-out was seen here.
 - Timing at both levels is closed on parasitics without the fill, which is drawn in the GDS after extraction, and the top's repair rounds keep 0.25 ns of setup for it. `make crosslevel` extracts both levels again with the judged GDS's fill joined to ground and times them flat: in release 1.2 func slow setup is +0.083 ns there (run top-20-release), against +0.279 ns in release 1.1 and -0.016 ns in release 1.0. Floating fill couples less than grounded fill, so +0.083 ns is a lower bound of the setup slack, and the true value was not measured, because the extractor has no model of floating metal. The top's setup without the fill is +0.246 ns in release 1.2, so the 0.25 ns kept for the fill was not kept in full, and the fill's coupling took 0.163 ns of it.
