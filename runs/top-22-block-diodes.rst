@@ -55,7 +55,9 @@ Results
    * - scan shift and four-state of the routed netlists
      - pass: four partition chains (802, 802, 802, 799 registers) and five top chains (3,925, 3,925, 3,925, 3,910, 402), no unknown output after reset at RTL, synthesized and routed level; the top's scan shift took 2,647 s of simulation beside the top's sign-off
    * - cross-level checks and the strict antenna check in ``make signoff``
-     - flat timing passed in both modes at both corners: func slow setup +0.270 ns (+0.566 ns across the boundary) and hold +0.151 ns, func fast hold +0.047 ns; with the judged GDS's fill joined to ground, func slow setup +0.135 ns. The flat clock tree (3.961 ns of insertion and 0.455 ns of skew at the slow corner, 1.733 and 0.225 at the fast), utilization (52.3%), both channels (29.76 um) and the summed drop (VDD 0.269%, VSS 0.257%) passed, and the strict antenna check again gave no marker (1,146 s). Idle power was still simulating the busy window of the routed netlist after 57 minutes when this record was written, so its result and the run's exit status are not recorded here; the run cannot end with every step passed, since the top's sign-off failed.
+     - flat timing passed in both modes at both corners: func slow setup +0.270 ns (+0.566 ns across the boundary) and hold +0.151 ns, func fast hold +0.047 ns; with the judged GDS's fill joined to ground, func slow setup +0.135 ns. The flat clock tree (3.961 ns of insertion and 0.455 ns of skew at the slow corner, 1.733 and 0.225 at the fast), utilization (52.3%), both channels (29.76 um) and the summed drop (VDD 0.269%, VSS 0.257%) passed, and the strict antenna check again gave no marker (1,146 s). Idle power passed: 3.0% of full load in standard cells (5.608 mW idle against 187.948 mW busy); its netlist simulation took 2,455 s.
 
 ``wire14039`` is a ``sg13g2_buf_1`` that the second repair round's ``repair_design`` put on ``pixel0_feed_data[11]``, between the pixel feed register and the partition's input. Repair in the rounds sizes and buffers from the wire-load model, since it has no wire estimate there (EST-0027), so it chose the smallest buffer for a wire that the reroute then made long. The rounds run no check after their own repair, and the final stage repairs nothing, so the miss reached sign-off.
 The fix is a last stage on the routed top that resizes drivers on the extracted wires (run top-23-driver-sizing).
+
+``make signoff`` ended at 10:54 with exit status 2 and ``make signoff: failed: signoff-top scan-shift four-state``, the step whose one failed target was the top's sign-off. Every other step, ``crosslevel antenna-strict-top`` among them, passed.
